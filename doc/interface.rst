@@ -1,0 +1,506 @@
+Antalya-CWE interface
+=====================
+
+This page gives everything that can be seen at the ports of ``cwe_top`` and
+of the hardened slice ``cwe_slice``: signals, field positions, registers,
+resets, the scan interface, and the outcome wherever two requests can meet
+on one resource. The arithmetic that produces the results is in the
+specification (:doc:`plan`, section Function).
+
+All field positions below are also constants in ``rtl/cwe_pkg.sv``.
+
+Ports of the top
+----------------
+
+Every port is synchronous to ``clk`` except the AXI4-Lite port, which is
+synchronous to ``axi_clk``. ``axi_clk`` is ``clk`` divided by two from the
+same source, with its rising edges on every other rising edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, synchronous, active low
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - register clock, 500 MHz
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - ``axi_clk``
+     - register reset, synchronous, active low
+   * - ``pred<N>_valid``
+     - in
+     - 1
+     - ``clk``
+     - beat valid on prediction port N (N = 0 to 7)
+   * - ``pred<N>_ready``
+     - out
+     - 1
+     - ``clk``
+     - beat accepted when valid and ready are both high
+   * - ``pred<N>_data``
+     - in
+     - 260
+     - ``clk``
+     - one beat, see below
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - result valid
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - result taken when valid and ready are both high
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - one result, see below
+   * - ``recon_in``
+     - in
+     - 512
+     - ``clk``
+     - pass-through bus, west edge
+   * - ``recon_out``
+     - out
+     - 512
+     - ``clk``
+     - ``recon_in`` delayed by exactly two ``clk`` cycles, east edge
+   * - ``s_axi_*``
+     - both
+     -
+     - ``axi_clk``
+     - AXI4-Lite slave, 12-bit address, 32-bit data, see Registers
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan enable, see Scan
+   * - ``scan_in``
+     - in
+     - 144
+     - shift clocks
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 144
+     - shift clocks
+     - chain outputs
+
+The AXI4-Lite port has ``s_axi_awvalid``, ``s_axi_awready``,
+``s_axi_awaddr[11:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
+``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_araddr[11:0]``, ``s_axi_rvalid``,
+``s_axi_rready``, ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. The
+protection signals are not implemented, since every access is treated
+alike.
+
+Prediction beat
+---------------
+
+A 32x32 candidate pair is 128 beats on one prediction port. Beat ``b``
+(0 to 127) holds row ``b / 4`` and columns ``8 * (b % 4)`` to
+``8 * (b % 4) + 7``, so beats come in raster order. Sample ``k`` of a
+beat (0 to 7, left to right) sits at bits ``10k + 9 : 10k`` of its field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 79:0
+     - ``src``
+     - eight source samples, unsigned 10 bits
+   * - 159:80
+     - ``pred0``
+     - eight samples of prediction 0
+   * - 239:160
+     - ``pred1``
+     - eight samples of prediction 1
+   * - 242:240
+     - ``quads``
+     - log2 of the group size: 0 is a single 32x32 pair, 1 to 4 are groups of 2, 4, 8 and 16 quadrants; 5 to 7 are taken as 0
+   * - 246:243
+     - ``ctx``
+     - rate context, 0 to 15
+   * - 259:247
+     - ``id``
+     - block identifier, shared by every quadrant of a group
+
+Only the tag (bits 259:240) of beat 0 of a pair is used. The tags of the
+other 127 beats are ignored. The slice counts beats itself, so a pair has
+no start or end marker, and the encoder must send every pair whole.
+
+Result
+------
+
+One result leaves for each single pair and one for each group, when the
+last cost of the group arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 27:0
+     - ``cost``
+     - sum of the 4x4 Hadamard costs of every quadrant of the group
+   * - 32:28
+     - ``weight``
+     - weight of the chosen index, 0 to 16 sixteenths of prediction 0
+   * - 35:33
+     - ``index``
+     - chosen weight index, 0 to 7
+   * - 48:36
+     - ``id``
+     - the ``id`` of the pair or group
+   * - 51:49
+     - ``quads``
+     - the group size as received (0 to 4)
+   * - 63:52
+     -
+     - reserved, zero
+
+Registers
+---------
+
+The AXI4-Lite slave decodes the 12-bit byte address as aligned 32-bit
+words. The byte strobes are honoured on every writable register. Every
+response is OKAY except where this table gives SLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43574531
+     - block identifier
+   * - 0x004
+     - ``CONTROL``
+     - WO
+     - 0
+     - writing 1 to bit 0 starts a commit; reads return 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0: a commit is pending. Bits 15:8: slice N holds at least one pair (bit 8 + N)
+   * - 0x010
+     - ``LAMBDA``
+     - RW
+     - 0
+     - bits 23:0: lambda, unsigned, in 1/256 of a squared sample error per rate unit
+   * - 0x014
+     - ``INDEX_ENABLE``
+     - RW
+     - 0xFF
+     - bit i enables weight index i. Bit 0 always reads 1, since index 0 is always evaluated
+   * - 0x018
+     - ``WEIGHTS_LO``
+     - RW
+     - 0x08060402
+     - byte i holds the weight of index i (0 to 3), 0 to 16
+   * - 0x01C
+     - ``WEIGHTS_HI``
+     - RW
+     - 0x100E0C0A
+     - byte i holds the weight of index 4 + i, 0 to 16
+   * - 0x100 + 8c
+     - ``RATES_LO[c]``
+     - RW
+     - 0
+     - byte i holds the rate of index i in context c (c = 0 to 15), unsigned
+   * - 0x104 + 8c
+     - ``RATES_HI[c]``
+     - RW
+     - 0
+     - byte i holds the rate of index 4 + i in context c
+   * - 0x800 + offset
+     - active set
+     - RO
+     - as above
+     - the active copy of the register at ``offset`` (0x010 to 0x17C)
+
+The registers from 0x010 to 0x17C are the shadow set. Software writes them
+in any order and then writes ``CONTROL``. The commit waits until the
+evaluator holds no request, then copies the whole shadow set into the
+active set in one ``clk`` cycle, and only then lets the evaluator take the
+next request. Every evaluation therefore uses one active set from its
+first stage to its last, and the weight that a result reports is the one
+whose distortion was evaluated.
+
+Other behaviour of the port:
+
+- A read of an address that is not in the table returns 0 with SLVERR. A
+  write to such an address, to ``ID``, ``STATUS`` or the active set has no
+  effect and returns SLVERR.
+- A write to ``WEIGHTS_LO`` or ``WEIGHTS_HI`` in which any written byte is
+  above 16 is refused whole with SLVERR, and the register keeps its value.
+  Weights outside 0 to 16 cannot be reblended from the stored residuals
+  (specification, section Function).
+- Bits 7:5 of each weight byte and bits 31:24 of ``LAMBDA`` read as 0.
+- The slave takes one write and one read at a time. A write needs both
+  ``awvalid`` and ``wvalid``, and ``awready`` and ``wready`` rise together.
+  The next write is taken only after its response has been accepted.
+- While a commit is pending, no write is taken (``awready`` and ``wready``
+  stay low) and reads go on. A commit takes at most 12 ``clk`` cycles once
+  it is seen, plus the time for any request already in the evaluator.
+- A read and a write to the same address taken in the same cycle: the read
+  returns the value before the write.
+- ``STATUS`` bit 0 reads 1 from the cycle after the ``CONTROL`` write is
+  taken until the copy has been made.
+
+Slice link
+----------
+
+The slice ports that face the spine are registered on both sides. The top
+gives each slice its own copy of each reset and of the internal scan
+enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - the slice's group clock and its registered copy of the core reset
+   * - ``pred_valid``, ``pred_ready``, ``pred_data``
+     - in, out, in
+     - 1, 1, 260
+     - the slice's prediction port, as at the top
+   * - ``sum_valid``
+     - out
+     - 1
+     - one-cycle pulse: the sums of one pass one
+   * - ``sum_data``
+     - out
+     - 117
+     - see below
+   * - ``wt_valid``
+     - in
+     - 1
+     - one-cycle pulse: the chosen index for the slice's waiting sums
+   * - ``wt_index``, ``wt_weight``
+     - in
+     - 3, 5
+     - the chosen index and its weight
+   * - ``cost_valid``, ``cost_ready``
+     - out, in
+     - 1
+     - the Hadamard cost of one pass two
+   * - ``cost_data``
+     - out
+     - 49
+     - see below
+   * - ``busy``
+     - out
+     - 1
+     - the slice holds at least one pair (for ``STATUS``)
+   * - ``scan_en``
+     - in
+     - 1
+     - the internal scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - the slice's chains
+
+A slice has at most one request waiting for its index, so ``sum_valid``
+needs no ready and ``wt_valid`` carries no tag.
+
+.. list-table:: ``sum_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 31:0
+     - ``s00``
+     - sum of r0 squared, unsigned
+   * - 63:32
+     - ``s11``
+     - sum of r1 squared, unsigned
+   * - 95:64
+     - ``s01``
+     - sum of r0 times r1, signed
+   * - 96
+     - ``two``
+     - the sums cover two quadrants (a group of 16)
+   * - 99:97
+     - ``quads``
+     - group size as taken (0 to 4)
+   * - 103:100
+     - ``ctx``
+     - rate context
+   * - 116:104
+     - ``id``
+     - block identifier
+
+.. list-table:: ``cost_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 23:0
+     - ``cost``
+     - Hadamard cost of one or two quadrants
+   * - 24
+     - ``two``
+     - the cost covers two quadrants
+   * - 27:25
+     - ``quads``
+     - group size
+   * - 40:28
+     - ``id``
+     - block identifier
+   * - 43:41
+     - ``index``
+     - the index that was used
+   * - 48:44
+     - ``weight``
+     - the weight that was used
+
+Groups and ordering
+-------------------
+
+A group of 2, 4 or 8 quadrants puts each quadrant on a different slice. A
+group of 16 puts two consecutive quadrants on every slice: a slice that
+takes a quadrant with ``quads`` = 4 takes the next pair on its port as the
+second quadrant of the same group, whatever that pair's tag says. It runs
+pass one over both banks into one set of sums and pass two over both.
+
+The evaluator pools the sums of a group by ``id``, counting quadrants (two
+for a request with ``two`` set), and evaluates once it has 2^``quads`` of
+them. It returns the index to every slice of the group in the same cycle.
+The result merge pools the costs the same way and sends one result.
+
+The encoder must keep to these rules:
+
+- Every quadrant of a group is issued before any later pair to any slice
+  of the group.
+- The quadrants of one group carry the same ``quads`` and ``ctx``.
+- No two open groups or pairs share an ``id``. A pair or group is open
+  from its first beat until its result has been taken.
+
+When the first rule is broken the block neither drops nor reorders
+anything. A slice that waits for its group's index, with its other bank
+full, keeps ``pred_ready`` low, and the group completes as soon as its
+missing quadrant arrives on another port. An encoder that sends strictly
+in order then waits forever, and only ``rst_n`` clears the block. When the
+second rule is broken the group's result uses the ``ctx`` and ``quads`` of
+one of its quadrants, and which one is not specified. When the third rule
+is broken, sums and costs with one ``id`` are pooled together.
+
+Where requests meet:
+
+- Sums of two or more slices in one cycle: the evaluator takes one request
+  a cycle, lowest slice number first. Every slice has at most one request
+  waiting, so none waits more than seven cycles.
+- Costs of two or more slices in one cycle: the result merge takes one
+  cost a cycle, lowest slice number first. The order of results of
+  different pairs and groups is therefore free, and a user must match
+  results by ``id``.
+- A pooled group's last quadrant: the evaluation starts in the cycle after
+  the last sums are taken. The index reaches all slices of the group in one
+  cycle.
+- A commit and a request: a request waits while a commit is pending and the
+  evaluator drains, and is evaluated with the new set.
+- A read and a write of one register in one cycle: see Registers.
+
+Resets
+------
+
+Both resets are synchronous and active low, and are registered in the top
+through two stages before they reach any other logic. A reset therefore
+takes effect at the ports two cycles of its own clock after it is first
+sampled low, and ends two cycles after it is first sampled high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+     - what it leaves
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - the slices and every pair in them, the evaluator and its pools, the
+       result merge, the active register set (to its reset values), the test
+       clock sequencer (back to functional mode)
+     - the shadow set, a pending commit (completed after the reset), the
+       AXI4-Lite port and any transfer on it, ``recon_out``
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - the AXI4-Lite port and any transfer on it, the shadow set (to its
+       reset values), a pending commit (cancelled)
+     - the active set and every evaluation, the slices, the results
+
+The minimum lengths cover the clock sequencer, which may need up to 12
+``clk`` cycles to return to functional mode and open the clock gates from
+any start state, and the two reset stages. While the logic behind a port is
+in reset, the port takes no transfer: ``pred<N>_ready``, ``res_valid``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
+and ``s_axi_rvalid`` are low. ``recon_out`` is a plain delay and keeps
+running.
+
+A pair whose beats are cut by ``rst_n`` is lost, and the encoder sends it
+again from beat 0. An AXI4-Lite transfer cut by ``axi_rst_n`` gets no
+response. A commit cut by ``axi_rst_n`` either completes with the whole
+old shadow set or does not happen, never half.
+
+Scan
+----
+
+Scan is full in every slice and in the top. ``scan_en`` is registered in
+the top into an internal scan enable, which alone drives every scan-enable
+pin and every clock gate's test enable.
+
+- Raising ``scan_en`` moves the block from functional mode to shift. Every
+  group clock is stopped for four ``clk`` cycles after the internal scan
+  enable changes. Then group clocks 0, 1, 2 and 3 pulse in turn, one each
+  ``clk`` cycle, so each group shifts once every four cycles, group g one
+  nanosecond after group g-1.
+- Lowering ``scan_en`` ends shift once group 3 has pulsed, so every group
+  has shifted the same number of times, stops every group clock for four
+  cycles, and then opens them all for capture.
+- The AXI-domain flops are clocked by ``axi_clk`` in functional mode and by
+  group clock 0 in shift. Their clock is stopped for the same four cycles,
+  and the switch between the two clocks happens inside that time.
+- ``scan_in[c]`` is sampled at the group clock of the first flop of chain
+  c, and ``scan_out[c]`` changes after the group clock of its last flop. The
+  hand-off's chain file gives each chain's group, length and order.
+
+Chains 0 to 127 belong to the slices (16 a slice, slice s owning chains
+16s to 16s + 15) and chains 128 to 143 to the top.

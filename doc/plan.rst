@@ -1,0 +1,325 @@
+Antalya-CWE specification
+=========================
+
+Antalya-CWE picks the blend weight of two-reference compound candidates
+for one AV2 encoder core. Eight identical slices each take a 32x32
+candidate pair, form both residuals, and accumulate three sums. A shared
+evaluator in the top turns the sums into a rate-distortion cost for every
+signalled weight and returns the winner. The slice then reblends its stored
+residuals at that weight and measures a 4x4 Hadamard cost, which leaves on
+the result port. The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V,
+100 C) as two levels: the hardened partition ``cwe_slice``, placed eight
+times, and the top ``cwe_top``.
+
+Ports, registers, resets and ordering are in :doc:`interface`. The review
+of this plan is in :doc:`design_review`.
+
+Function
+--------
+
+The reference model in ``model/cwe_model.py`` implements this section and
+nothing else.
+
+Residuals
+~~~~~~~~~
+
+For every sample of a pair, with source ``s`` and predictions ``p0`` and
+``p1`` (unsigned 10 bits)::
+
+    r0 = s - p0
+    r1 = s - p1
+
+Both lie in -1023 to 1023 and are stored as 11-bit two's complement.
+
+Sums
+~~~~
+
+Pass one accumulates over the 1,024 samples of a pair (2,048 for the two
+quadrants of a group of 16)::
+
+    S00 = sum r0 * r0
+    S11 = sum r1 * r1
+    S01 = sum r0 * r1
+
+A single product is at most 1023^2 = 1,046,529, so 2,048 of them stay
+below 2^31 and the slice's 32-bit accumulators never wrap (``S01`` is
+signed). A group pools the sums of its quadrants. Sixteen quadrants reach
+1.72e10, so pooled sums are 35 bits, signed for ``S01``.
+
+Distortion and cost of each index
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With weight ``w`` sixteenths on prediction 0, the blended residual before
+rounding is ``r1 + w (r0 - r1) / 16``, and 256 times its sum of squares is::
+
+    A = S00 - 2 S01 + S11
+    B = S01 - S11
+    D256(w) = w^2 A + 32 w B + 256 S11
+
+For every enabled index ``i`` (index 0 is always enabled), with weight
+``w_i``, rate ``R[ctx][i]`` and lambda ``L`` from the active register set::
+
+    J(i) = D256(w_i) + L * R[ctx][i]
+
+``L`` is 24 bits and ``R`` 8 bits, so the rate term is at most 32 bits, and
+``J`` fits 43 bits. The chosen index has the lowest ``J``, and of equal
+values the lowest index. ``D256`` is exact, so there is no rounding in the
+choice.
+
+Reblend and Hadamard cost
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pass two recomputes each sample's residual against the blended prediction
+``(w p0 + (16 - w) p1 + 8) >> 4``. Since ``w p0 + (16 - w) p1 = 16 s - (w r0
++ (16 - w) r1)``, that residual is exactly::
+
+    rb = (w * r0 + (16 - w) * r1 + 7) >>> 4      (arithmetic shift)
+
+For ``w`` from 0 to 16 the blend lies between the two predictions and needs
+no clipping, so ``rb`` also lies in -1023 to 1023. A weight above 16 would
+need the clipped blend, and the source samples are not stored, so such
+weights are refused at the register port.
+
+The pair is cut into 64 blocks of 4x4 samples. Each block ``X`` is
+transformed as ``H X H^T`` with the 4x4 Hadamard matrix of entries +1 and
+-1, and its cost is the sum of the absolute values of the 16 coefficients,
+with no scaling. The order of the rows of ``H`` does not change that sum.
+A block's cost is at most 16 * 4 * 1023 = 65,472, a quadrant's below
+2^22, and a group of 16 quadrants below 2^28, which is the width of the
+result's ``cost``.
+
+Example: a pair whose source is 512 everywhere, with ``p0`` = 500 and
+``p1`` = 520, has ``r0`` = 12 and ``r1`` = -8, so ``S00`` = 147,456,
+``S11`` = 65,536 and ``S01`` = -98,304. At ``w`` = 6, ``D256`` =
+36 * 409,600 + 192 * (-163,840) + 256 * 65,536 = 65,536, which is 256
+times 1,024 samples of an unrounded residual of -0.5. The rounded blend is
+(6 * 500 + 10 * 520 + 8) >> 4 = 513, and ``rb`` = (72 - 80 + 7) >>> 4 =
+-1. Each 4x4 block is then a constant -1,
+whose Hadamard transform has one coefficient of -16, so the pair's cost is
+64 * 16 = 1,024.
+
+Slice
+-----
+
+A slice holds one pair in each bank of its ping-pong buffer. One bank loads
+from the prediction port while the other goes through pass one, the weight
+round trip and pass two. The passes are serial inside a slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``slice_ingress``
+     - registered skid buffer on the prediction port, beat count, tag capture
+   * - ``residual_former``
+     - eight ``r0`` and ``r1`` a beat, registered
+   * - ``pingpong_buffer``
+     - two banks of three ``cwe_sram_128x64``; word ``b`` of a bank holds beat ``b``
+   * - ``pass_one``
+     - per lane ``r0^2``, ``r1^2`` and ``r0 r1`` in two-stage multipliers, adder trees, three 32-bit accumulators
+   * - ``pass_two``
+     - reblend, 4x4 Hadamard in 8x4 tiles, absolute sum, cost accumulator
+   * - ``slice_ctrl``
+     - bank states, pass sequencing, group-of-16 pairing
+   * - ``slice_link``
+     - registered sum, weight and cost interfaces to the top
+
+A 192-bit word holds the eight lanes of one beat, lane ``k`` with ``r0`` at
+bits ``22k + 10 : 22k`` and ``r1`` at ``22k + 21 : 22k + 11``. Bits 191:176
+are written as zero. SRAM 0 of a bank holds bits 63:0, SRAM 1 bits 127:64
+and SRAM 2 bits 191:128.
+
+Pass one reads words 0 to 127 in order. Pass two reads them in 8x4 tiles,
+four consecutive rows of one 8-sample column segment (words ``16t + 4k +
+c`` for row group ``t``, ``k`` = 0 to 3, segment ``c``), which gives two
+4x4 blocks every four cycles. The horizontal transform of each half row is
+taken as the word arrives, and 32 signed accumulators build the vertical
+transform over the four rows.
+
+Cycle budget
+~~~~~~~~~~~~
+
+With ``LANES`` = 8 a pass reads 128 words, so a pair costs 256 read cycles
+and at most 36 more, 292 in all, when the next pair has loaded while this
+one was processed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - pass one reads
+     - 128
+   * - SRAM read, product, adder tree and last accumulate after the last read
+     - 7
+   * - weight round trip, from the last accumulate to the index at the slice (see below)
+     - 18
+   * - index to the first read of pass two
+     - 2
+   * - pass two reads
+     - 128
+   * - margin
+     - 9
+   * - total
+     - 292
+
+The pass two tail (transform, absolute sum, cost register) overlaps the
+next pair's pass one, so it is not in the budget.
+
+.. list-table:: weight round trip
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - final accumulate and slice output register
+     - 2
+   * - top link register and arbitration, with pooling
+     - 2
+   * - evaluator: A and B, eight products, lambda times rate, sums, minimum
+     - 5
+   * - top output register and slice input register
+     - 2
+   * - total without contention
+     - 11
+   * - wait behind seven requests of the same cycle
+     - 7
+   * - worst case
+     - 18
+
+``LANES`` is a parameter of ``cwe_pkg``. The RTL is built for 8 lanes
+only. Cells grow with lanes, so if eight lanes give no more than the planned
+225,000 cells as placed, eight is also the value nearest to it, and the
+read gearbox that fewer lanes would need is not built. The first synthesis
+decides this (``runs/``).
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``cwe_evaluator``
+     - takes one sum request a cycle, lowest slice first, pools groups by ``id`` (eight entries), evaluates all eight indices in parallel, returns index and weight to every slice of the group
+   * - ``cwe_result_merge``
+     - takes one cost a cycle, lowest slice first, pools groups, drives the result port
+   * - ``cwe_axi_regs``
+     - AXI4-Lite slave, shadow and active register sets, commit handshake, status
+   * - ``cwe_recon_pipe``
+     - the 512-bit pass-through bus, exactly two register stages
+   * - ``cwe_test_clocks``
+     - scan-enable register, shift and capture sequencing, the four group clock gates, the AXI-domain clock mux and gate
+   * - ``cwe_reset_pipe``
+     - two stages for each reset, one copy for each slice and one for the top's own logic
+
+Every slice has at most one request waiting for its index, so eight pool
+entries always suffice and the evaluator never refuses a request.
+
+The commit is a four-phase handshake between the two synchronous clocks.
+The AXI side raises ``commit_pending``. The core side then stops granting
+requests, waits until the five evaluator stages are empty, copies the
+shadow set in one cycle and raises ``commit_done``. The AXI side then drops
+``commit_pending``, and the core side drops ``commit_done`` and grants
+again. An evaluation in flight therefore never sees two sets. Each stage
+also carries the weight of its candidate with it, so the weight that
+leaves is the one evaluated.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func
+     - shift
+   * - ``clk``
+     - port
+     - 1.0 ns
+     - 1.0 ns, runs the sequencer only
+   * - ``axi_clk``
+     - port, rising edges aligned with ``clk``
+     - 2.0 ns
+     - not used
+   * - ``shift_clk0`` to ``shift_clk3``
+     - group clock gates on ``clk``
+     - off
+     - 4.0 ns, high for 0.5 ns, rising at 0, 1, 2 and 3 ns
+
+Group g is the column of slices 2g and 2g+1. The top's own flops, in both
+domains, join group 0. The sequencer in ``cwe_test_clocks`` runs on the raw
+``clk`` and is not scanned. It registers ``scan_en`` and then:
+
+- In functional mode all four group gates and the AXI-domain gate are open.
+- When the registered ``scan_en`` rises, the internal scan enable rises at
+  the next edge, and all gates shut at that same edge. Four edges later the
+  gates of group 0, 1, 2 and 3 open in turn, one a cycle.
+- When the registered ``scan_en`` falls, the sequencer waits for the cycle
+  in which group 3 pulses. At that edge the internal scan enable falls and
+  all gates shut, and four edges later they all open.
+- The AXI-domain clock is ``axi_clk`` or group clock 0 through a mux, then
+  a clock gate that is shut whenever the group gates are shut for a mode
+  change. The mux select changes inside that dead time, at a ``clk`` edge
+  where ``axi_clk`` falls, so both mux inputs are low for the next
+  nanosecond. The sequencer knows the phase of ``axi_clk`` from a toggle
+  register on the raw ``axi_clk``.
+
+The internal scan enable therefore has four ``clk`` cycles to settle at
+every scan-enable pin and test enable before the next group clock edge.
+That is a four-cycle multicycle path inside one clock, and an assertion in
+``cwe_test_clocks`` checks that no group clock and no AXI-domain clock edge
+falls in the dead time.
+
+A chain stays in one group or passes from group g+1 into group g, never the
+other way. The downstream flop is then clocked 1 ns before the upstream one,
+the designed skew adds to hold margin, and the timer's default relation is
+the intended one.
+
+Floorplan
+---------
+
+The first cut follows the data flow. Sizes are derived in ``runs/`` from the
+first synthesis and are updated there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first cut
+   * - die
+     - about 424 x 232 um, 1.8 : 1
+   * - slice
+     - about 98 x 98 um, 54% starting utilization with six SRAMs and 2 um halos
+   * - rows
+     - north row slices 0, 2, 4, 6 in R0; south row slices 1, 3, 5, 7 mirrored about x
+   * - columns
+     - column c holds slices 2c and 2c+1, with channels of at most 12 um between columns
+   * - spine
+     - about 27 um between the rows: evaluator at the centre, recon stages at one and two thirds of the width, result, AXI and test logic near the south channels
+
+Inside a slice the data flows from its outer edge to its inner edge:
+prediction pins on the outer edge, ingress and residual former, the six
+SRAMs in two columns of three (R0 and MY) with their pin edges facing a
+central datapath column, pass one and pass two, and the link, reset, clock
+and scan pins on the inner edge that faces the spine. The south row's
+prediction inputs cross the north slice and the spine on M6 and M7, with
+repeaters in the spine.
+
+Layers: slices use M1 to M5 and end their grid in M5 straps. The top routes
+signals to M7, runs M6 and M7 straps onto the slices' M5, and uses M8 and M9
+for a near-solid power mesh. Bumps sit on one 50 um grid over the whole
+outline, VDD and VSS in a checkerboard.
+
+Power and drop
+--------------
+
+Static drop must stay at or under 3% a rail at 1.25 times each workload,
+which is 2.4% at the workload. The top's share is 1.9% and the slice's
+0.5%. The functional workload has every slice busy back to back and half of
+the ``recon`` bits toggling every cycle. The shift workload has every chain
+shifting random fill. Sign-off counts each SRAM at 1.1 pJ an access (1.1 mW
+at one access a cycle) and 0.05 mW when idle; those figures are estimates,
+since the SRAM has a typical timing and power view only.

@@ -1,0 +1,11 @@
+// Clock mux; the select may change only while both inputs are low
+module cwe_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  assign clk_out = select ? clk1 : clk0;
+
+endmodule
