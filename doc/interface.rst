@@ -105,6 +105,16 @@ same source, with its rising edges on every other rising edge of ``clk``.
      - shift clocks
      - chain outputs
 
+Port budgets are the part of the period used outside the block, counted
+from the mean clock arrival at the block's registers: ``pred<N>_*`` 400 ps,
+``res_*`` 500 ps, ``recon_in`` and ``recon_out`` 450 ps, all on ``clk``,
+and ``s_axi_*`` 1.1 ns on ``axi_clk``, each for input and output. The
+400 ps assumes the interpolators are placed against the north edge.
+``rst_n``, ``axi_rst_n`` and ``scan_en`` are registered at once and are
+given 500 ps outside. ``clk`` and ``axi_clk`` are timed as one synchronous
+pair, so the chip must deliver them from one source with matched insertion
+delay.
+
 The AXI4-Lite port has ``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_awaddr[11:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
 ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``,

@@ -262,10 +262,17 @@ domains, join group 0. The sequencer in ``cwe_test_clocks`` runs on the raw
   all gates shut, and four edges later they all open.
 - The AXI-domain clock is ``axi_clk`` or group clock 0 through a mux, then
   a clock gate that is shut whenever the group gates are shut for a mode
-  change. The mux select changes inside that dead time, at a ``clk`` edge
-  where ``axi_clk`` falls, so both mux inputs are low for the next
-  nanosecond. The sequencer knows the phase of ``axi_clk`` from a toggle
-  register on the raw ``axi_clk``.
+  change. The mux select changes two edges into that dead time. Group
+  clock 0 is low then, but ``axi_clk`` may be high, so the mux output can
+  glitch. The gate after it holds its enable low for the whole dead time,
+  and its latch passes no part of such a glitch, so the mux and the gate
+  together make the glitch-free switch. The sequencer needs no knowledge of
+  the phase of ``axi_clk``, which is therefore not used in shift.
+
+The SRAM clocks come from the clock gates in the SRAM wrappers and are
+built to arrive about 50 ps after the slice's register clocks, which covers
+the SRAMs' input hold requirement without a hold buffer on every input.
+Their reads have about 0.7 ns to spare, so the late clock costs nothing.
 
 The internal scan enable therefore has four ``clk`` cycles to settle at
 every scan-enable pin and test enable before the next group clock edge.

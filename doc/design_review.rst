@@ -1,0 +1,203 @@
+Antalya-CWE design review
+=========================
+
+The plan in the Antalya-CWE specification was reviewed against the
+requirements before design work started, by reviewers who had no part in it
+and were given only the requirements and the plan, each looking for one
+kind of fault (ordinary operation O, limits and mode changes L, budgets B).
+A second review of the plan added R1 and R2. The fix column gives the plan
+as it now stands in the Antalya-CWE specification and the Antalya-CWE
+interface, and no requirement was eased to close a finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - An evaluator that scored one index a cycle held each request for 8
+       cycles. With all eight slices asking in one cycle the last one waited
+       56 cycles, and its pair took 348 cycles against the 292 allowed. A
+       pooled group returns its index to all of its slices at once, which
+       keeps them in step, and a group of 8 quadrants followed by single
+       pairs took 320 cycles a pair.
+     - serious
+     - The evaluator takes one request a cycle and scores all eight indices
+       in parallel. Forming ``A`` and ``B`` first leaves two narrow products
+       for each index. The round trip is 11 cycles alone and 18 behind seven
+       other requests (specification, section Cycle budget).
+     - Bench run workload: all eight slices requesting in one cycle, and a
+       pooled group followed by single pairs, with every pair within 292
+       cycles.
+   * - O2
+     - Above 16 sixteenths the blend leaves the range between the two
+       predictions and the decoder clips it. With source 1000, ``p0`` = 1020,
+       ``p1`` = 900 and ``w`` = 20 the true residual is -23, while the
+       reblend formula gives -50, and at the extremes the result no longer
+       fits 11 bits. The source samples are not stored, so the slice cannot
+       clip.
+     - serious
+     - Weights are 0 to 16, where the blend needs no clipping and the formula
+       is exact. A write to ``WEIGHTS_LO`` or ``WEIGHTS_HI`` with any byte
+       above 16 is refused whole with SLVERR (interface, section Registers).
+     - Bench run weights (all 17 weights with extreme samples, model against
+       RTL) and bench run axi (a weight over 16 refused).
+   * - O3
+     - Groups had 2, 4 or 8 quadrants, one on each slice, with a 2-bit
+       ``quads``. A 128x128 block has 16 quadrants and could not be pooled
+       over eight slices.
+     - serious
+     - A group of 16 places two consecutive quadrants on every slice, one in
+       each bank. The slice runs pass one over both banks into one set of
+       sums and pass two over both. ``quads`` is 3 bits, ``id`` 13 bits and
+       a pooled sum 35 bits (interface, section Groups and ordering).
+     - Bench run groups, including a 128x128 group against the model.
+   * - O4
+     - The weights and the rates of a context span several 32-bit registers,
+       and lambda is written on its own. An evaluation that starts between
+       two writes uses a mix of old and new values.
+     - minor
+     - Software writes a shadow set and then ``CONTROL``. The commit copies
+       the whole shadow set into the active set in one ``clk`` cycle, and no
+       write is taken while it is pending (interface, section Registers).
+     - Bench run axi: a multi-word update with a commit in mid-traffic.
+   * - O5
+     - X.q0 goes to slice 0, then Y and Z to slice 0, then X.q1 to slice 1.
+       Slice 0 fills with X.q0 and Y and refuses Z, and an encoder that sends
+       in order never reaches X.q1.
+     - minor
+     - The encoder must send every quadrant of a group before any later pair
+       to any slice of the group. If it does not, the block drops and
+       reorders nothing, keeps ``pred_ready`` low on the full slice and
+       completes the group when the missing quadrant arrives (interface,
+       section Groups and ordering).
+     - Bench run order.
+   * - L1
+     - With a free-running phase counter, shift could start at any group.
+       On a chain that passes from slice 4 (group 2) into slice 2 (group 1),
+       an unload that starts at group 2 shifts slice 4 first. The captured
+       bit at the end of slice 4 is overwritten before slice 2 takes it, and
+       its neighbour comes out twice. A shift-only simulation passes at every
+       alignment.
+     - serious
+     - Every shift starts with group 0 and ends only after group 3 has
+       pulsed, so all groups shift the same number of times (specification,
+       section Clocks and modes).
+     - Shift simulation of the routed netlist with load, capture and unload
+       at all four starting alignments (later run).
+   * - L2
+     - The scan enable had one 1 ns cycle to reach every scan-enable pin,
+       because the gates went from staggered to all open at the next edge.
+       Both modes hold ``scan_en`` constant, so neither timed that net,
+       which spans about 300 um and eight partitions.
+     - serious
+     - ``cwe_test_clocks`` registers ``scan_en`` into an internal scan
+       enable, which alone drives every scan-enable pin and test enable.
+       Every gate stays shut for four ``clk`` cycles after each change, which
+       makes the path a four-cycle multicycle path within ``clk``
+       (specification, section Clocks and modes).
+     - The assertion in ``cwe_test_clocks`` that no clock edge falls in the
+       dead time, and timing of the internal scan enable at both corners.
+   * - L3
+     - On the return from capture to shift, the AXI-domain clock mux switched
+       at a ``clk`` edge while ``axi_clk`` was falling and group clock 0 was
+       still open. The AXI-domain flops saw a runt pulse and an extra edge
+       about 1.08 ns after the capture.
+     - serious
+     - The mux sits in its own wrapper and switches only in the dead time, at
+       a ``clk`` edge where ``axi_clk`` falls, so both inputs are low for the
+       next nanosecond. A clock gate after the mux is shut for the whole dead
+       time (see R1).
+     - Shift simulation with the AXI-domain flops on a chain (later run).
+   * - L4
+     - The same fault as O4, found independently in the review of limits.
+     - minor
+     - As O4.
+     - Bench run axi, as O4.
+   * - B1
+     - At 88 x 89 um a slice left 4,649 um\ :sup:`2` beside its six SRAMs and
+       their halos. For 26,000 cells at 54% that is 0.097 um\ :sup:`2` a
+       cell, while ASAP7 blocks average 0.120 to 0.127 um\ :sup:`2` a cell
+       before scan insertion.
+     - serious
+     - Slices of about 98 x 98 um in a die of about 424 x 232 um, to be
+       resized from the first synthesis (specification, section Floorplan).
+     - The floorplan check's utilization figure for the placed slice.
+   * - B2
+     - The block draws about 300 mW on about 0.1 mm\ :sup:`2`, or
+       3 W/mm\ :sup:`2`. A top with bumps on a 50 um pitch was quoted at 1.3%
+       drop at 1.6 W/mm\ :sup:`2`, against about 0.2% inside a block, so the
+       earlier split left the top short.
+     - serious
+     - The top gets 1.9% and the slice 0.5% at the workload. Together that is
+       2.4%, or 3% at 1.25 times the workload. The top carries a near-solid
+       M8 and M9 mesh (specification, section Power and drop).
+     - Sign-off's ir check at both levels with both workloads (later run).
+   * - B3
+     - A VSS bump grid offset by half a pitch from the VDD grid puts
+       neighbouring bumps about 35 um apart, under the 50 um pitch.
+     - serious
+     - One 50 um grid over the whole outline with VDD and VSS in a
+       checkerboard (specification, section Floorplan).
+     - The bump list generated from the outline (``flow/top/bumps.py``),
+       read by sign-off's ir check.
+   * - B4
+     - The kit's SRAM Liberty charges 1.345 pJ on every clock edge, which is
+       2.82 mW an SRAM at 1 GHz with leakage and 0.80 mW in shift with a
+       free-running clock. Sign-off can add macro power but not lower it,
+       so the required figures could not be applied.
+     - serious
+     - The SRAM wrapper gates the SRAM clock in every cycle without an access
+       and throughout shift. Sign-off reads an SRAM power view derived from
+       the kit's Liberty with 1.1 pJ an access and 0.05 mW idle, marked as an
+       estimate (specification, section Power and drop).
+     - The SRAM power view and the clock gate in the SRAM wrapper, in
+       sign-off's power report.
+   * - B5
+     - Every SRAM signal pin is on M4 along the 21.6 um west edge and needs
+       50 ps of hold. Five hold buffers on every input would cost about 2,200
+       buffers a slice.
+     - minor
+     - The SRAMs stand in two columns of three, R0 and MY, with their pin
+       edges facing a central datapath column (specification, section
+       Floorplan). The review also asked for the SRAM clock to be delayed by
+       about the hold requirement, which the specification does not state
+       yet.
+     - The hold-buffer area check (later run).
+   * - R1
+     - ``axi_clk`` rises at 0, 2 and 4 ns. After a capture the internal scan
+       enable rises at 1 ns and the group gates shut for four cycles, but the
+       AXI-domain flops were not behind those gates and stayed on
+       ``axi_clk`` until the mux switched at an unstated point in the dead
+       time. If it had not switched by 2 ns they were clocked 1 ns after a
+       change that was allowed 4 ns to settle, and some would shift while
+       others captured. Leaving shift had the same fault. The multicycle
+       exception hid it, and the assertion watched only the group clocks.
+     - serious
+     - A clock gate after the AXI-domain clock mux is shut for the whole dead
+       time, and the mux switches inside it at a ``clk`` edge where
+       ``axi_clk`` falls. The assertion covers the AXI-domain clock too
+       (specification, section Clocks and modes).
+     - The assertion in ``cwe_test_clocks`` during bench run scan_seq, with
+       ``scan_en`` changed at every phase and at both ``axi_clk`` phases.
+   * - R2
+     - Index 3 has weight 4. A request enters the five-stage evaluator at
+       cycle 0 and its products use weight 4 at cycle 1. At cycle 2 a commit
+       sets index 3 to weight 12 and changes lambda. Later stages read the
+       active set again, so the rate term can use the new lambda, and if
+       index 3 wins the slice reblends at 12, a weight whose distortion was
+       never evaluated. A copy in one cycle protects only a reader that takes
+       everything in one cycle.
+     - serious
+     - On a commit the evaluator stops taking requests, drains its five
+       stages, copies the set and resumes. Each stage also carries the
+       weights of its candidates, so the weight that leaves is the one
+       evaluated (specification, section Top).
+     - Bench run axi, with commits swept over every cycle offset around sum
+       requests and every result consistent with one register set, and an
+       RTL assertion that the active set never changes while a stage holds a
+       request.

@@ -1,0 +1,125 @@
+Antalya-CWE integration notes
+=============================
+
+Antalya-CWE takes candidate pairs from the interpolators on eight
+prediction ports, returns one result for each pair or group, and carries
+the loop filter's reconstruction bus across its width.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.0 GHz and ``axi_clk`` at 500 MHz. ``axi_clk`` must be
+``clk`` divided by two from the same source, with its rising edges on every
+other rising edge of ``clk``. The commit handshake and ``STATUS`` cross
+between the two as ordinary timed paths with no synchronizer, so both
+clocks must reach the block with matched insertion delay.
+
+=============  ====================  ==========================================
+reset          minimum length        clears
+=============  ====================  ==========================================
+``rst_n``      16 ``clk`` cycles     slices, evaluator, merge, active set
+``axi_rst_n``  8 ``axi_clk`` cycles  AXI4-Lite port, shadow set, pending commit
+=============  ====================  ==========================================
+
+Both resets are synchronous and active low, and either can be asserted
+alone. Each acts at the ports two cycles of its own clock after it is first
+sampled low and ends two cycles after it is first sampled high. ``rst_n``
+also returns the scan sequencer to functional mode. A port in reset takes
+no transfer, and a pair cut by ``rst_n`` must be sent again from beat 0.
+
+Encoder and loop filter
+-----------------------
+
+A pair is 128 beats on one prediction port in raster order, with its tag
+taken from beat 0 only and no end marker, so every pair must be sent whole.
+A group of 16 puts two consecutive quadrants on every slice, and smaller
+groups one on each of their slices. The encoder must keep to three rules:
+
+- Every quadrant of a group is sent before any later pair to any slice of
+  the group.
+- The quadrants of a group carry the same ``quads`` and ``ctx``.
+- No two open pairs or groups share an ``id``. A pair or group is open from
+  its first beat until its result has been taken.
+
+Results leave in any order and are matched by ``id``. If the first rule is
+broken nothing is lost, but a strictly in-order encoder will stall on a low
+``pred_ready``, and only ``rst_n`` clears the block.
+
+The 512-bit reconstruction bus passes from ``recon_in`` (west edge) to
+``recon_out`` (east edge) in exactly two ``clk`` cycles, with no reset and
+whatever the traffic. In shift the two stages are on the scan chains.
+
+Port budgets
+------------
+
+================  =====  ===========  ====================================
+ports             edge   clock        budget outside the block
+================  =====  ===========  ====================================
+``pred<N>_*``     north  ``clk``      400 ps
+``res_*``         south  ``clk``      500 ps
+``recon_in``      west   ``clk``      450 ps
+``recon_out``     east   ``clk``      450 ps
+``s_axi_*``       south  ``axi_clk``  1.1 ns
+================  =====  ===========  ====================================
+
+A budget is the part of the period that the neighbour may use, counted
+from the mean clock arrival at the block's registers. The 400 ps needs the
+interpolators placed against the north edge, because the south row's
+prediction inputs already cross a slice and the spine inside the block.
+The reset and scan ports have no budget yet. The slice's own budgets are
+set by the registers at its pins.
+
+Hand-off views
+--------------
+
+The Makefile's hand-off target writes these views of ``cwe_top``.
+
+=======================  ==================================================
+view                     contents
+=======================  ==================================================
+GDS                      merged layout of the top and the eight slices
+LEF                      abstract with pins and obstructions
+Liberty                  timing model, one file for each corner
+netlist                  gate-level Verilog with the scan chains stitched
+SPEF                     parasitics of the routed layout
+SDC                      constraints, one file for each mode (func, shift)
+scan chain definitions   group, length and flop order of every chain
+IR reports               static drop for the functional and shift workloads
+=======================  ==================================================
+
+Scan
+----
+
+Scan is full, with 144 chains. Slice s owns chains 16s to 16s + 15, and
+chains 128 to 143 belong to the top. Group g is the column of slices 2g and
+2g+1, and every flop of the top, in both clock domains, is in group 0. The
+tester drives ``scan_en`` on ``clk``, which keeps its 1.0 ns period in
+shift, and the block sequences its own clocks:
+
+1. After ``scan_en`` rises, all internal clocks stop for four ``clk``
+   cycles (the dead time). Group clocks 0, 1, 2 and 3 then pulse in turn,
+   one a cycle, so each group shifts every 4 ns.
+2. After ``scan_en`` falls, shift goes on until group 3 has pulsed, and the
+   clocks stop for another four cycles.
+3. Capture runs on the functional clocks (``clk``, and ``axi_clk`` for the
+   AXI-domain flops) until ``scan_en`` rises again.
+
+``scan_in[c]`` is sampled at the group clock of the first flop of chain c,
+and ``scan_out[c]`` changes after the group clock of its last flop. Note
+that ``axi_clk`` must keep running in shift. The sequencer tracks its phase
+to switch the AXI-domain clock at an edge where ``axi_clk`` falls.
+
+Power
+-----
+
+Static drop must stay at or under 3% on each rail at 1.25 times each
+workload, which is 2.4% at the workload, split as 1.9% for the top and
+0.5% for the slice. The functional workload has every slice busy back to
+back and half of the ``recon`` bits toggling every cycle, and the shift
+workload has every chain shifting random fill. The figures assume bumps on
+one 50 um grid over the whole outline, VDD and VSS in a checkerboard.
+
+Each SRAM is counted at 1.1 pJ an access (1.1 mW at one access a cycle)
+and 0.05 mW idle, with its clock gated off in every cycle without an access
+and throughout shift. These are estimates, because the SRAM has only a
+typical timing and power view.
