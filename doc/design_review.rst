@@ -108,10 +108,10 @@ interface, and no requirement was eased to close a finding.
        still open. The AXI-domain flops saw a runt pulse and an extra edge
        about 1.08 ns after the capture.
      - serious
-     - The mux sits in its own wrapper and switches only in the dead time, at
-       a ``clk`` edge where ``axi_clk`` falls, so both inputs are low for the
-       next nanosecond. A clock gate after the mux is shut for the whole dead
-       time (see R1).
+     - The mux sits in its own wrapper and switches only in the dead time,
+       two edges after the change. A clock gate after the mux holds its
+       enable low for the whole dead time, so no part of a glitch at the mux
+       reaches the AXI-domain flops (see R1).
      - Shift simulation with the AXI-domain flops on a chain (later run).
    * - L4
      - The same fault as O4, found independently in the review of limits.
@@ -179,8 +179,8 @@ interface, and no requirement was eased to close a finding.
        exception hid it, and the assertion watched only the group clocks.
      - serious
      - A clock gate after the AXI-domain clock mux is shut for the whole dead
-       time, and the mux switches inside it at a ``clk`` edge where
-       ``axi_clk`` falls. The assertion covers the AXI-domain clock too
+       time, and the mux switches inside it. The assertion covers the
+       AXI-domain clock too
        (specification, section Clocks and modes).
      - The assertion in ``cwe_test_clocks`` during bench run scan_seq, with
        ``scan_en`` changed at every phase and at both ``axi_clk`` phases.

@@ -105,9 +105,8 @@ shift, and the block sequences its own clocks:
    AXI-domain flops) until ``scan_en`` rises again.
 
 ``scan_in[c]`` is sampled at the group clock of the first flop of chain c,
-and ``scan_out[c]`` changes after the group clock of its last flop. Note
-that ``axi_clk`` must keep running in shift. The sequencer tracks its phase
-to switch the AXI-domain clock at an edge where ``axi_clk`` falls.
+and ``scan_out[c]`` changes after the group clock of its last flop.
+``axi_clk`` is not used in shift, and may run or stop.
 
 Power
 -----
