@@ -1,0 +1,139 @@
+# Antalya-CWE: synthesis of both levels and the layout of the slice
+
+BUILD ?= build
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all FORCE
+all: synth-slice synth-top check-floorplan
+FORCE:
+
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+ROOT := $(CURDIR)
+KIT := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(KIT)/lib/NLDM
+
+# A stamp's time moves only when the digest of its inputs changes, so a
+# stage is redone for a change of content and never for a touch.
+digest = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
+	{ cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+# ---------------------------------------------------------------- synthesis
+
+SYNTH_DIR := $(BUILD)/synth
+RTL_FILES ?= rtl/cwe_pkg.sv $(filter-out rtl/cwe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# the slow corner, LVT ahead of SLVT
+SYNTH_LIBS := $(foreach vt,LVT SLVT, \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SYNTH_MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib
+SYNTH_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+	$(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(KIT)/lef/fakeram7_128x64.lef
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_LEFS)
+
+.PHONY: synth-slice synth-top
+synth-slice: $(SYNTH_DIR)/cwe_slice.v
+synth-top: $(SYNTH_DIR)/cwe_top.v
+
+$(SYNTH_DIR)/cwe_slice.inputs: FORCE
+	@$(call digest,$(SYNTH_INPUTS) constraints/cwe_slice.sdc)
+
+$(SYNTH_DIR)/cwe_top.inputs: FORCE
+	@$(call digest,$(SYNTH_INPUTS) constraints/cwe_top.sdc)
+
+$(SYNTH_DIR)/cwe_slice.v: $(SYNTH_DIR)/cwe_slice.inputs
+	@echo "synthesis of cwe_slice, log in $(SYNTH_DIR)/cwe_slice.log"
+	@$(call synthesize,slice,constraints/cwe_slice.sdc,$(SYNTH_DIR)/cwe_slice.log)
+	@grep -v '^#' $(SYNTH_DIR)/cwe_slice.results.txt
+
+$(SYNTH_DIR)/cwe_top.v: $(SYNTH_DIR)/cwe_top.inputs
+	@echo "synthesis of cwe_top, log in $(SYNTH_DIR)/cwe_top.log"
+	@$(call synthesize,top,constraints/cwe_top.sdc,$(SYNTH_DIR)/cwe_top.log)
+	@grep -v '^#' $(SYNTH_DIR)/cwe_top.results.txt
+
+# ------------------------------------------------------------- slice layout
+
+SLICE_WORK := $(abspath $(BUILD))/slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/cwe_slice/base
+SLICE_STAMPS := $(SLICE_WORK)/stamps
+SLICE_FLOW := flow/slice
+
+# the kit's list less the scan flops, and DFFHQx4, which has no scan twin
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# ORFS runs one step per call, by its do- targets, so that this file alone
+# decides what is redone. The -o options keep it from ever synthesizing.
+ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/$(SLICE_FLOW)/config.mk WORK_HOME=$(SLICE_WORK) \
+	CWE_ROOT=$(ROOT) CWE_SYNTH_DIR=$(abspath $(SYNTH_DIR)) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(FLOW_TOOLS) \
+	-o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+SLICE_COMMON = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/rc.tcl
+
+# $(call slice_step,STEP,UPSTREAM FILES,OWN INPUTS)
+define slice_step
+$(SLICE_STAMPS)/$(1).inputs: FORCE | $(addprefix $(SLICE_RESULTS)/,$(2))
+	@$$(call digest,$(addprefix $(SLICE_RESULTS)/,$(2)) $(SLICE_COMMON) $(3),$(LAYOUT_DONT_USE))
+
+$(SLICE_RESULTS)/$(1).odb: $(SLICE_STAMPS)/$(1).inputs
+	$$(ORFS_SLICE) do-$(1)
+endef
+
+# the netlist and constraints, copied only when their content differs
+$(SLICE_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/cwe_slice.v
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(SLICE_RESULTS)/1_2_yosys.sdc: constraints/cwe_slice.sdc
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(eval $(call slice_step,1_synth,1_2_yosys.v 1_2_yosys.sdc,))
+$(eval $(call slice_step,2_1_floorplan,1_synth.odb 1_synth.sdc,$(SYNTH_DIR)/cwe_slice.stat.txt \
+	$(SLICE_FLOW)/floorplan.py $(SLICE_FLOW)/outline.tcl $(SLICE_FLOW)/post_floorplan.tcl \
+	$(SLICE_FLOW)/pins.tcl flow/common/scan_swap.tcl))
+$(eval $(call slice_step,2_2_floorplan_macro,2_1_floorplan.odb 2_1_floorplan.sdc,$(SLICE_FLOW)/macros.tcl))
+$(eval $(call slice_step,2_3_floorplan_tapcell,2_2_floorplan_macro.odb 2_1_floorplan.sdc,))
+$(eval $(call slice_step,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb 2_1_floorplan.sdc, \
+	$(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/post_pdn.tcl))
+$(eval $(call slice_step,3_1_place_gp_skip_io,2_floorplan.odb 2_floorplan.sdc, \
+	$(SLICE_FLOW)/stitch.tcl flow/common/scan_stitch.tcl))
+$(eval $(call slice_step,3_2_place_iop,3_1_place_gp_skip_io.odb 2_floorplan.sdc,))
+$(eval $(call slice_step,3_3_place_gp,3_2_place_iop.odb 2_floorplan.sdc,))
+$(eval $(call slice_step,3_4_place_resized,3_3_place_gp.odb 2_floorplan.sdc,))
+$(eval $(call slice_step,3_5_place_dp,3_4_place_resized.odb 2_floorplan.sdc,$(SLICE_FLOW)/post_place.tcl))
+
+# constraints that a step writes beside its database
+$(SLICE_RESULTS)/1_synth.sdc: $(SLICE_RESULTS)/1_synth.odb ;
+$(SLICE_RESULTS)/2_1_floorplan.sdc: $(SLICE_RESULTS)/2_1_floorplan.odb ;
+$(SLICE_RESULTS)/2_floorplan.sdc: $(SLICE_RESULTS)/2_floorplan.odb ;
+
+# the stage databases that the next stage reads
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/2_4_floorplan_pdn.odb
+	$(ORFS_SLICE) do-2_floorplan do-2_floorplan.sdc
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_5_place_dp.odb
+	$(ORFS_SLICE) do-3_place do-3_place.sdc
+
+.PHONY: floorplan-slice place-slice check-floorplan
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
+place-slice: $(SLICE_RESULTS)/3_place.odb
+
+check-floorplan: $(SLICE_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --config $(SLICE_FLOW)/config.mk \
+		--floorplan $(SLICE_RESULTS)/2_floorplan.def --placed $(SLICE_RESULTS)/3_place.def \
+		--chains $(SLICE_RESULTS)/scan_chains.json --tech-lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+		$(addprefix --lef ,$(wordlist 2,$(words $(SYNTH_LEFS)),$(SYNTH_LEFS)))
+
+# other levels
+-include flow/top/top.mk

@@ -1,0 +1,3 @@
+# SRAM columns from the generated floorplan
+source $::env(SLICE_FLOORPLAN_TCL)
+slice_macros

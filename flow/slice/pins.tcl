@@ -1,0 +1,3 @@
+# Pin edges from the generated floorplan
+source $::env(SLICE_FLOORPLAN_TCL)
+slice_pins
