@@ -187,7 +187,7 @@ last cost of the group arrives.
      - the ``id`` of the pair or group
    * - 51:49
      - ``quads``
-     - the group size as received (0 to 4)
+     - the group size as taken: 0 to 4, and 0 for a tag whose ``quads`` is 5 to 7
    * - 63:52
      -
      - reserved, zero
@@ -231,7 +231,7 @@ response is OKAY except where this table gives SLVERR.
      - ``INDEX_ENABLE``
      - RW
      - 0xFF
-     - bit i enables weight index i. Bit 0 always reads 1, since index 0 is always evaluated
+     - bit i enables weight index i. Bit 0 always reads 1, since index 0 is always evaluated. Bits 31:8 read as 0
    * - 0x018
      - ``WEIGHTS_LO``
      - RW
@@ -280,8 +280,9 @@ Other behaviour of the port:
   ``awvalid`` and ``wvalid``, and ``awready`` and ``wready`` rise together.
   The next write is taken only after its response has been accepted.
 - While a commit is pending, no write is taken (``awready`` and ``wready``
-  stay low) and reads go on. A commit takes at most 12 ``clk`` cycles once
-  it is seen, plus the time for any request already in the evaluator.
+  stay low) and reads go on. A commit takes at most 12 ``clk`` cycles,
+  counted from the cycle in which the ``CONTROL`` write is taken, plus the
+  time for any request already in the evaluator.
 - A read and a write to the same address taken in the same cycle: the read
   returns the value before the write.
 - ``STATUS`` bit 0 reads 1 from the cycle after the ``CONTROL`` write is
@@ -347,7 +348,22 @@ enable.
      - the slice's chains
 
 A slice has at most one request waiting for its index, so ``sum_valid``
-needs no ready and ``wt_valid`` carries no tag.
+needs no ready and ``wt_valid`` carries no tag. A ``wt_valid`` that arrives
+while the slice has no sums waiting is ignored.
+
+Every slice port has 600 ps outside the slice, for input and output, in
+both modes, counted from the mean clock arrival at the slice's registers.
+The slice's own side of each port is one register.
+
+Other rules of the slice:
+
+- With no bank free, the slice still takes up to two beats of the next pair
+  into its skid buffer, then holds ``pred_ready`` low.
+- Pass two starts only when the slice's cost register is empty or being
+  taken. While ``cost_ready`` stays low, the slice keeps its weight and both
+  banks, and stops after its next pass one.
+- ``busy`` is registered. It rises at the edge that takes a pair's first
+  beat and falls at the edge where the pair's cost is taken.
 
 .. list-table:: ``sum_data``
    :header-rows: 1
@@ -409,7 +425,12 @@ A group of 2, 4 or 8 quadrants puts each quadrant on a different slice. A
 group of 16 puts two consecutive quadrants on every slice: a slice that
 takes a quadrant with ``quads`` = 4 takes the next pair on its port as the
 second quadrant of the same group, whatever that pair's tag says. It runs
-pass one over both banks into one set of sums and pass two over both.
+pass one over both banks into one set of sums and pass two over both. The
+sums and cost of the two quadrants carry the ``id``, ``ctx`` and ``quads``
+of the first. Pass one starts as soon as the first quadrant has loaded and
+waits at the bank boundary for the second, so back-to-back groups of 16
+take about 538 cycles for each slice's two quadrants, and the 292-cycle
+figure applies to single pairs.
 
 The evaluator pools the sums of a group by ``id``, counting quadrants (two
 for a request with ``two`` set), and evaluates once it has 2^``quads`` of
@@ -505,9 +526,14 @@ pin and every clock gate's test enable.
 - Lowering ``scan_en`` ends shift once group 3 has pulsed, so every group
   has shifted the same number of times, stops every group clock for four
   cycles, and then opens them all for capture.
+- While ``scan_en`` is high, ``pred<N>_ready`` and ``res_valid`` are held
+  low, so no transfer is taken in shift.
 - The AXI-domain flops are clocked by ``axi_clk`` in functional mode and by
   group clock 0 in shift. Their clock is stopped for the same four cycles,
   and the switch between the two clocks happens inside that time.
+- No chain is longer than 300 flops. Each scan flop stores the complement
+  of its scan input, so a bit shifted through a chain of n flops is
+  inverted n times. The chain file gives n for every chain.
 - ``scan_in[c]`` is sampled at the group clock of the first flop of chain
   c, and ``scan_out[c]`` changes after the group clock of its last flop. The
   hand-off's chain file gives each chain's group, length and order.
