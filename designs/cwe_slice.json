@@ -1,0 +1,88 @@
+{
+  "top": "cwe_slice",
+  "files": [
+    "rtl/cwe_pkg.sv",
+    "rtl/cwe_clock_gate.sv",
+    "rtl/cwe_sram_128x64.sv",
+    "rtl/slice_ingress.sv",
+    "rtl/residual_former.sv",
+    "rtl/pingpong_buffer.sv",
+    "rtl/pass_one.sv",
+    "rtl/pass_two.sv",
+    "rtl/slice_ctrl.sv",
+    "rtl/slice_link.sv",
+    "rtl/cwe_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cwe_tb",
+    "files": [
+      "rtl/cwe_clock_mux.sv",
+      "rtl/cwe_test_clocks.sv",
+      "rtl/cwe_reset_pipe.sv",
+      "rtl/cwe_recon_pipe.sv",
+      "rtl/cwe_group_pool.sv",
+      "rtl/cwe_evaluator.sv",
+      "rtl/cwe_result_merge.sv",
+      "rtl/cwe_axi_regs.sv",
+      "rtl/cwe_top.sv",
+      "tb/cwe_tb_if.sv",
+      "tb/cwe_tb_ref.sv",
+      "tb/cwe_tb_env.sv",
+      "tb/cwe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=shift",
+      "+test=groups",
+      "+test=order",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=weights",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=scan_seq",
+      "+test=commit"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cwe_model.py",
+  "macros": [
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/cwe_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pair_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
