@@ -137,3 +137,4 @@ check-floorplan: $(SLICE_RESULTS)/3_place.odb
 
 # other levels
 -include flow/top/top.mk
+include flow/ci.mk

@@ -1,0 +1,43 @@
+# CI checks of the slice layout, read by the Makefile after the slice rules
+
+CI_DIR := $(abspath $(BUILD))/ci
+
+# the last database of the CI flow, and its constraints
+SLICE_CHECK_DB ?= $(SLICE_RESULTS)/3_place.odb
+SLICE_CHECK_SDC ?= constraints/cwe_slice.sdc
+SLICE_NETLIST := $(CI_DIR)/cwe_slice/cwe_slice.v
+
+include tools/ci.mk
+
+# ------------------------------------------------------------- netlist
+
+$(SLICE_NETLIST): $(SLICE_CHECK_DB) flow/common/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "netlist of $(SLICE_CHECK_DB), log in $(@D)/netlist.log"
+	@NETLIST_DB=$(abspath $(SLICE_CHECK_DB)) NETLIST_OUT=$@ \
+		$(ROUTER_SHELL) flow/common/write_netlist.tcl > $(@D)/netlist.log 2>&1
+
+# ------------------------------------------------------- placement checks
+
+PLACE_CHECK_DIR := $(CI_DIR)/cwe_slice/place_checks
+PLACE_CHECK_MODES := func shift
+
+# Every mode runs, and the target fails if any of them does.
+.PHONY: place-checks-slice
+place-checks-slice: $(SLICE_CHECK_DB) $(SLICE_CHECK_SDC) flow/common/place_checks.tcl
+	@mkdir -p $(PLACE_CHECK_DIR)
+	@failed=""; \
+	for mode in $(PLACE_CHECK_MODES); do \
+		log=$(PLACE_CHECK_DIR)/$$mode.log; \
+		echo "placement checks of $(SLICE_CHECK_DB) in $$mode mode, log in $$log"; \
+		SIGNOFF_MODE=$$mode PLACE_CHECK_DB=$(abspath $(SLICE_CHECK_DB)) \
+		PLACE_CHECK_SDC=$(abspath $(SLICE_CHECK_SDC)) PLACE_CHECK_LIBS="$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)" \
+		PLACE_CHECK_DIR=$(PLACE_CHECK_DIR) $(ROUTER_SHELL) flow/common/place_checks.tcl > $$log 2>&1; \
+		status=$$?; \
+		grep -E '^(check |  - |placement checks)' $$log; \
+		if [ $$status -ne 0 ]; then \
+			grep -q '^placement checks in .* failed' $$log || tail -5 $$log; \
+			failed="$$failed $$mode"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "place-checks-slice: failed in$$failed"; exit 1; fi
