@@ -55,7 +55,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/cwe_model.py",
-  "macros": ["fakeram7_128x64"],
+  "macros": ["fakeram7_128x64", "cwe_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/cwe_top.sdc"]},
   "goal": {"figure": "bench_pair_cycles", "claimed": null},

@@ -1,0 +1,154 @@
+// Scan sequencer, group clock gates and the AXI-domain clock
+//
+// The sequencer runs on the raw clk, is not scanned and has its own copy of
+// rst_n. Every change of the internal scan enable shuts all gates at that
+// edge and keeps them shut for the next four edges (the dead time). In shift
+// the group gates then open one a cycle, 0 to 3, and shift ends only at an
+// edge where group 3 pulses. The AXI-domain clock is switched between
+// axi_clk and group clock 0 two edges into the dead time, behind a gate that
+// is shut for the whole dead time.
+module cwe_test_clocks
+  import cwe_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  axi_clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  output logic [SLICES/2-1:0]   group_clock,
+  output logic                  axi_domain_clock,
+  output logic [SLICES+1:0]     scan_enable
+);
+
+  localparam int GROUPS = SLICES / 2;
+
+  logic [1:0]        reset_stage;
+  logic              sequencer_reset_n;
+  logic              scan_request;
+  logic              shift_mode;
+  logic              shift_mode_next;
+  logic              mode_change;
+  logic [2:0]        settle;
+  logic              settled;
+  logic              gates_open_next;
+  logic [1:0]        turn;
+  logic [GROUPS-1:0] gate_enable;
+  logic              axi_gate_enable;
+  logic              clock_select;
+  logic              select_safe;
+  logic              muxed_clock;
+
+  // own reset copy and scan request
+  always_ff @(posedge clk) begin
+    reset_stage <= {reset_stage[0], rst_n};
+    scan_request <= scan_en;
+  end
+
+  assign sequencer_reset_n = reset_stage[1];
+
+  // Mode. A core reset ends shift at once, whatever group pulsed last, and
+  // the usual dead time follows.
+  assign settled = settle == '0;
+
+  always_comb begin
+    shift_mode_next = shift_mode;
+    if (!sequencer_reset_n) begin
+      shift_mode_next = 1'b0;
+    end else if (settled) begin
+      if (!shift_mode && scan_request) begin
+        shift_mode_next = 1'b1;
+      end
+      if (shift_mode && !scan_request && gate_enable[GROUPS-1]) begin
+        shift_mode_next = 1'b0;
+      end
+    end
+  end
+
+  assign mode_change = shift_mode_next != shift_mode;
+
+  // Dead time. settle holds the mode changes of the last three edges, and a
+  // gate enabled at edge e pulses at e + 1, so the first pulse comes five
+  // edges after the change. The internal scan enable therefore has four clk
+  // cycles to reach every scan-enable pin and test enable before the next
+  // group clock edge, and is timed as a multicycle path of four cycles
+  // (hold three) from the scan_enable registers.
+  assign gates_open_next = !mode_change && settled;
+
+  // Scan enable copies: one for each slice, one for the top's clock gates
+  // and one that holds the top's ports quiet in shift.
+  always_ff @(posedge clk) begin
+    shift_mode <= shift_mode_next;
+    scan_enable <= {(SLICES + 2){shift_mode_next}};
+    settle <= {settle[1:0], mode_change};
+    turn <= (gates_open_next && shift_mode_next) ? turn + 2'd1 : 2'd0;
+    axi_gate_enable <= gates_open_next;
+  end
+
+  // group gates, all open in functional mode, one a cycle in shift
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    always_ff @(posedge clk) begin
+      gate_enable[g] <= gates_open_next && (!shift_mode_next || turn == g);
+    end
+
+    cwe_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (gate_enable[g]),
+      .test_enable(1'b0),
+      .gated_clk  (group_clock[g])
+    );
+  end
+
+  // Clock select, two edges into the dead time. Group clock 0 is low then,
+  // but axi_clk may be high, so the mux output can glitch; the AXI gate's
+  // enable is low for the whole dead time and its latch passes none of it.
+  // The second branch never moves the select from a state that the sequence
+  // itself reached; it only clears an unknown power-up value while the
+  // reset is held.
+  assign select_safe = settle[1] && !gate_enable[0] && !axi_gate_enable;
+
+  always_ff @(posedge clk) begin
+    if (select_safe) begin
+      clock_select <= shift_mode;
+    end else if (!sequencer_reset_n && settled) begin
+      clock_select <= shift_mode;
+    end
+  end
+
+  // AXI-domain clock
+  cwe_clock_mux u_axi_mux (
+    .clk0   (axi_clk),
+    .clk1   (group_clock[0]),
+    .select (clock_select),
+    .clk_out(muxed_clock)
+  );
+
+  cwe_clock_gate u_axi_gate (
+    .clk        (muxed_clock),
+    .enable     (axi_gate_enable),
+    .test_enable(1'b0),
+    .gated_clk  (axi_domain_clock)
+  );
+
+  // Checks, sampled half a cycle after each rising edge, where a gated
+  // clock is still high if it pulsed at that edge. A pulse at edge e is
+  // allowed only if the scan enable did not change at edges e - 4 to e - 1.
+  // The checks rest while rst_n or the sequencer's copy of it is low,
+  // because the state before the first reset is unknown.
+  property outside_dead_time(pulse);
+    @(negedge clk) disable iff (!rst_n || !sequencer_reset_n)
+      pulse |-> $past(scan_enable[SLICES], 1) == $past(scan_enable[SLICES], 2)
+                && $past(scan_enable[SLICES], 2) == $past(scan_enable[SLICES], 3)
+                && $past(scan_enable[SLICES], 3) == $past(scan_enable[SLICES], 4)
+                && $past(scan_enable[SLICES], 4) == $past(scan_enable[SLICES], 5);
+  endproperty
+
+  group_dead_time: assert property (outside_dead_time(group_clock != '0));
+
+  axi_dead_time: assert property (outside_dead_time(axi_domain_clock));
+
+  select_while_shut: assert property (@(negedge clk) disable iff (!rst_n || !sequencer_reset_n)
+    $changed(clock_select) |-> !axi_gate_enable && !group_clock[0]);
+
+  one_group_in_shift: assert property (@(negedge clk) disable iff (!rst_n || !sequencer_reset_n)
+    scan_enable[SLICES] && $stable(scan_enable[SLICES]) |-> $onehot0(group_clock));
+
+endmodule
