@@ -277,8 +277,10 @@ Other behaviour of the port:
   (specification, section Function).
 - Bits 7:5 of each weight byte and bits 31:24 of ``LAMBDA`` read as 0.
 - The slave takes one write and one read at a time. A write needs both
-  ``awvalid`` and ``wvalid``, and ``awready`` and ``wready`` rise together.
-  The next write is taken only after its response has been accepted.
+  ``awvalid`` and ``wvalid``. ``awready`` and ``wready`` rise together one
+  cycle after both are seen high and stay high for one cycle, and
+  ``arready`` behaves the same way. The next write is taken only after its
+  response has been accepted.
 - While a commit is pending, no write is taken (``awready`` and ``wready``
   stay low) and reads go on. A commit takes at most 12 ``clk`` cycles,
   counted from the cycle in which the ``CONTROL`` write is taken, plus the
@@ -449,8 +451,10 @@ When the first rule is broken the block neither drops nor reorders
 anything. A slice that waits for its group's index, with its other bank
 full, keeps ``pred_ready`` low, and the group completes as soon as its
 missing quadrant arrives on another port. An encoder that sends strictly
-in order then waits forever, and only ``rst_n`` clears the block. When the
-second rule is broken the group's result uses the ``ctx`` and ``quads`` of
+in order then waits forever, and only ``rst_n`` clears the block. A
+request with ``two`` set counts two quadrants whatever its ``quads``, and a
+group completes when its count reaches 2^``quads`` of its last request.
+When the second rule is broken the group's result uses the ``ctx`` and ``quads`` of
 one of its quadrants, and which one is not specified. When the third rule
 is broken, sums and costs with one ``id`` are pooled together.
 
@@ -523,6 +527,10 @@ pin and every clock gate's test enable.
   enable changes. Then group clocks 0, 1, 2 and 3 pulse in turn, one each
   ``clk`` cycle, so each group shifts once every four cycles, group g one
   nanosecond after group g-1.
+- The dead time is the four ``clk`` edges after the edge at which the
+  internal scan enable changes, so the first gated edge is the fifth. A
+  change of ``scan_en`` inside a dead time waits for it to end, and every
+  entry to shift runs at least one full turn of groups 0 to 3.
 - Lowering ``scan_en`` ends shift once group 3 has pulsed, so every group
   has shifted the same number of times, stops every group clock for four
   cycles, and then opens them all for capture.
@@ -539,4 +547,10 @@ pin and every clock gate's test enable.
   hand-off's chain file gives each chain's group, length and order.
 
 Chains 0 to 127 belong to the slices (16 a slice, slice s owning chains
-16s to 16s + 15) and chains 128 to 143 to the top.
+16s to 16s + 15, on its own ``scan_in`` and ``scan_out`` bits) and chains
+128 to 143 to the top. In the RTL every ``scan_out`` bit is 0, since the
+chains are stitched in layout. After shift the functional state is
+whatever was shifted in, so both resets are applied before functional use.
+``rst_n`` ends shift at once, whatever group pulsed last, followed by the
+usual dead time, and the sequencer is back in functional mode with every
+gate open within 7 ``clk`` cycles of ``rst_n`` being sampled low.
