@@ -41,3 +41,27 @@ place-checks-slice: $(SLICE_CHECK_DB) $(SLICE_CHECK_SDC) flow/common/place_check
 		fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "place-checks-slice: failed in$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------ ci
+
+SIGNOFF ?= signoff
+SLICE_PLACED_DEF := $(SLICE_RESULTS)/3_place.def
+
+.PHONY: ci ci-model ci-function ci-slice ci-early
+ci: ci-model ci-function ci-slice ci-early
+
+ci-model:
+	python3 -m pytest -q model
+
+# lock, design and bench with mutants, at both levels
+ci-function:
+	$(SIGNOFF) run signoff/cwe_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_top
+	$(SIGNOFF) run signoff/cwe_slice.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_slice
+
+# the slice through placement, its floorplan targets, checks and proof
+ci-slice: check-floorplan place-checks-slice eqcheck-slice
+
+# constraints of every level: the placed slice, the synthesized top
+ci-early: $(SLICE_RESULTS)/3_place.odb $(SYNTH_DIR)/cwe_top.v
+	$(SIGNOFF) run signoff/cwe_slice.toml --early $(SLICE_PLACED_DEF) -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_slice.early
+	$(SIGNOFF) run signoff/cwe_top.toml --early $(SYNTH_DIR)/cwe_top.v -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_top.early

@@ -1,0 +1,42 @@
+include = "signoff/cwe_top.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/cwe_top.v"
+def = "build/top/results/asap7/cwe_top/base/6_final.def"
+gds = "build/top/results/asap7/cwe_top/base/6_final.gds"
+
+# one SDC; SIGNOFF_MODE picks the clocks and exceptions
+[[mode]]
+name = "func"
+sdc = ["constraints/cwe_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cwe_top.sdc"]
+
+# ports the specification gives no budget: resets and scan
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib", typical = "build/views/fakeram7_128x64_power.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+
+[[macro]]
+name = "cwe_slice"
+lef = "build/slice/views/cwe_slice.lef"
+gds = "build/slice/results/asap7/cwe_slice/base/6_final.gds"
+lib = { slow = "build/slice/views/cwe_slice_slow.lib", fast = "build/slice/views/cwe_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
