@@ -46,6 +46,11 @@ place-checks-slice: $(SLICE_CHECK_DB) $(SLICE_CHECK_SDC) flow/common/place_check
 
 SIGNOFF ?= signoff
 SLICE_PLACED_DEF := $(SLICE_RESULTS)/3_place.def
+SRAM_POWER_VIEW := $(BUILD)/views/fakeram7_128x64_power.lib
+
+# the SRAM's power view that sign-off reads
+$(SRAM_POWER_VIEW): scripts/sram_power_view.py $(LIB_DIR)/fakeram7_128x64.lib
+	python3 scripts/sram_power_view.py $(LIB_DIR)/fakeram7_128x64.lib $@
 
 .PHONY: ci ci-model ci-function ci-slice ci-early
 ci: ci-model ci-function ci-slice ci-early
@@ -54,7 +59,7 @@ ci-model:
 	python3 -m pytest -q model
 
 # lock, design and bench with mutants, at both levels
-ci-function:
+ci-function: $(SRAM_POWER_VIEW)
 	$(SIGNOFF) run signoff/cwe_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_top
 	$(SIGNOFF) run signoff/cwe_slice.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_slice
 
@@ -62,6 +67,6 @@ ci-function:
 ci-slice: check-floorplan place-checks-slice eqcheck-slice
 
 # constraints of every level: the placed slice, the synthesized top
-ci-early: $(SLICE_RESULTS)/3_place.odb $(SYNTH_DIR)/cwe_top.v
+ci-early: $(SRAM_POWER_VIEW) $(SLICE_RESULTS)/3_place.odb $(SYNTH_DIR)/cwe_top.v
 	$(SIGNOFF) run signoff/cwe_slice.toml --early $(SLICE_PLACED_DEF) -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_slice.early
 	$(SIGNOFF) run signoff/cwe_top.toml --early $(SYNTH_DIR)/cwe_top.v -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_top.early
