@@ -16,7 +16,8 @@ module cwe_test_clocks
   input  logic                  scan_en,
   output logic [SLICES/2-1:0]   group_clock,
   output logic                  axi_domain_clock,
-  output logic [SLICES+1:0]     scan_enable
+  output logic [SLICES+1:0]     scan_enable,
+  output logic                  axi_ports_quiet
 );
 
   localparam int GROUPS = SLICES / 2;
@@ -128,6 +129,12 @@ module cwe_test_clocks
     .gated_clk  (axi_domain_clock)
   );
 
+  // AXI port hold in shift. It is launched by the AXI-domain clock, so the
+  // AXI ports keep their whole budget; the flop is not scanned.
+  always_ff @(posedge axi_domain_clock) begin
+    axi_ports_quiet <= shift_mode;
+  end
+
   // Checks, sampled half a cycle after each rising edge, where a gated
   // clock is still high if it pulsed at that edge. A pulse at edge e is
   // allowed only if the scan enable did not change at edges e - 4 to e - 1.
@@ -150,5 +157,17 @@ module cwe_test_clocks
 
   one_group_in_shift: assert property (@(negedge clk) disable iff (!rst_n || !sequencer_reset_n)
     scan_enable[SLICES] && $stable(scan_enable[SLICES]) |-> $onehot0(group_clock));
+
+  // group order in shift: group 0 on the fifth edge after entry, then 1, 2, 3
+  // and round again
+  first_group_in_shift: assert property (@(negedge clk) disable iff (!rst_n || !sequencer_reset_n)
+    scan_enable[SLICES] && $past(scan_enable[SLICES], 1) && $past(scan_enable[SLICES], 2)
+      && $past(scan_enable[SLICES], 3) && $past(scan_enable[SLICES], 4) && $past(scan_enable[SLICES], 5)
+      && !$past(scan_enable[SLICES], 6)
+    |-> group_clock == GROUPS'(1));
+
+  next_group_in_shift: assert property (@(negedge clk) disable iff (!rst_n || !sequencer_reset_n)
+    scan_enable[SLICES] && $stable(scan_enable[SLICES]) && group_clock != '0
+    |=> group_clock == $past({group_clock[GROUPS-2:0], group_clock[GROUPS-1]}));
 
 endmodule

@@ -69,6 +69,7 @@ module cwe_top
   logic                                 axi_clock;
   logic [SLICES+1:0]                    scan_enable;
   logic                                 functional;
+  logic                                 axi_ports_quiet;
   logic [SLICES-1:0]                    slice_reset_n;
   logic                                 core_reset_n;
   logic                                 axi_reset_n;
@@ -108,7 +109,8 @@ module cwe_top
     .scan_en         (scan_en),
     .group_clock     (group_clock),
     .axi_domain_clock(axi_clock),
-    .scan_enable     (scan_enable)
+    .scan_enable     (scan_enable),
+    .axi_ports_quiet (axi_ports_quiet)
   );
 
   assign core_clock = group_clock[0];
@@ -365,11 +367,11 @@ module cwe_top
     .rates          (rates)
   );
 
-  assign s_axi_awready = axi_awready && functional;
-  assign s_axi_wready = axi_wready && functional;
-  assign s_axi_bvalid = axi_bvalid && functional;
-  assign s_axi_arready = axi_arready && functional;
-  assign s_axi_rvalid = axi_rvalid && functional;
+  assign s_axi_awready = axi_awready && !axi_ports_quiet;
+  assign s_axi_wready = axi_wready && !axi_ports_quiet;
+  assign s_axi_bvalid = axi_bvalid && !axi_ports_quiet;
+  assign s_axi_arready = axi_arready && !axi_ports_quiet;
+  assign s_axi_rvalid = axi_rvalid && !axi_ports_quiet;
 
   // reconstruction bus
   cwe_recon_pipe u_recon_pipe (
