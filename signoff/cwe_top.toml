@@ -33,7 +33,7 @@ lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib", typica
 name = "cwe_slice"
 lef = "build/slice/views/cwe_slice.lef"
 gds = "build/slice/results/asap7/cwe_slice/base/6_final.gds"
-lib = { slow = "build/slice/views/cwe_slice_slow.lib", fast = "build/slice/views/cwe_slice_fast.lib" }
+lib = { slow = "build/slice/views/cwe_slice_slow.lib", typical = "build/slice/views/cwe_slice_typ.lib", fast = "build/slice/views/cwe_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

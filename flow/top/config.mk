@@ -1,0 +1,40 @@
+# cwe_top layout settings for the ORFS flow, read through flow/top/top.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = cwe_top
+export DESIGN_NICKNAME = cwe_top
+export NUM_CORES ?= 4
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export TOP_FLOW_DIR = $(TOP_DIR)
+
+# synthesis comes from the project's own netlist
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST_FILE)
+export SDC_FILE = $(TOP_SDC_FILE)
+
+# libraries: LVT first, since it gives the registers and clock buffers, as in synthesis; the slice's own views
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
+export ADDITIONAL_LIBS = $(TOP_SLICE_SLOW_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST_LIB)
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/rc.tcl
+
+# floorplan: outline, slices and ports from flow/top/floorplan.py
+include $(WORK_HOME)/floorplan.mk
+export FOOTPRINT_TCL = $(WORK_HOME)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(TOP_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# layers: signals to M7, M8 and M9 for supply only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,4 @@
+# Taps and end caps. Row pieces narrower than 16 um are dropped, which leaves the channels
+# and the strips beside the slices without rows.
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y) -row_min_width 16

@@ -1,0 +1,116 @@
+# Top level: floorplan, power grid, early drop analysis and placement
+#
+# Each stage runs alone through its do- target, and only when the digest of its inputs
+# changes, so a touch redoes nothing. The synthesis results are marked old (-o), which keeps
+# the stock flow from ever synthesizing; a new netlist reaches it through the copies below.
+
+BUILD ?= build
+SYNTH_DIR ?= $(BUILD)/synth
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+TOP_FLOW := $(TOP_ROOT)/flow/top
+TOP_WORK := $(abspath $(BUILD))/top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/cwe_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/cwe_top/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+
+# the synthesized top and the slice abstract
+TOP_NETLIST ?= $(SYNTH_DIR)/cwe_top.v
+TOP_SDC ?= $(TOP_ROOT)/constraints/cwe_top.sdc
+SLICE_VIEWS ?= $(abspath $(BUILD))/slice/views
+SLICE_LEF ?= $(SLICE_VIEWS)/cwe_slice.lef
+SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/cwe_slice_slow.lib
+SLICE_FAST_LIB ?= $(SLICE_VIEWS)/cwe_slice_fast.lib
+TOP_LIMITS := $(TOP_ROOT)/signoff/cwe_top.limits.toml
+
+ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
+	TOP_NETLIST_FILE=$(abspath $(TOP_NETLIST)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
+	TOP_SLICE_LEF=$(abspath $(SLICE_LEF)) TOP_SLICE_SLOW_LIB=$(abspath $(SLICE_SLOW_LIB)) \
+	TOP_SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB)) \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(FLOW_TOOLS) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# $(call top_digest,FILES,WORDS) writes the stamp $@, touching it only for new content
+top_digest = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
+	{ cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+# read by every stage
+TOP_COMMON = $(TOP_FLOW)/config.mk $(TOP_FLOW)/rc.tcl $(TOP_WORK)/floorplan.mk $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+
+# $(call top_step,STEP,UPSTREAM FILES,OWN INPUTS)
+define top_step
+$(TOP_STAMPS)/$(1).inputs: FORCE | $(addprefix $(TOP_RESULTS)/,$(2)) $(TOP_WORK)/floorplan.mk
+	@$$(call top_digest,$(addprefix $(TOP_RESULTS)/,$(2)) $(TOP_COMMON) $(3),$(LAYOUT_DONT_USE))
+
+$(TOP_RESULTS)/$(1).odb: $(TOP_STAMPS)/$(1).inputs
+	$$(ORFS_TOP) do-$(1)
+endef
+
+.PHONY: FORCE floorplan-top place-top ir-early-top
+FORCE:
+
+# the netlist and constraints, copied only when their content differs
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+# outline and floorplan script from the slice abstract
+$(TOP_WORK)/floorplan.mk $(TOP_WORK)/floorplan.tcl &: $(SLICE_LEF) $(TOP_FLOW)/floorplan.py $(TOP_ROOT)/rtl/cwe_pkg.sv
+	python3 $(TOP_FLOW)/floorplan.py --lef $(SLICE_LEF) --package $(TOP_ROOT)/rtl/cwe_pkg.sv \
+	  --tcl $(TOP_WORK)/floorplan.tcl --mk $(TOP_WORK)/floorplan.mk
+	@touch $(TOP_WORK)/floorplan.mk $(TOP_WORK)/floorplan.tcl
+
+$(eval $(call top_step,1_synth,1_2_yosys.v 1_2_yosys.sdc,))
+$(eval $(call top_step,2_1_floorplan,1_synth.odb 1_synth.sdc,$(TOP_WORK)/floorplan.tcl $(TOP_FLOW)/floorplan_util.tcl))
+$(eval $(call top_step,2_2_floorplan_macro,2_1_floorplan.odb 2_1_floorplan.sdc,))
+$(eval $(call top_step,2_3_floorplan_tapcell,2_2_floorplan_macro.odb 2_1_floorplan.sdc,$(TOP_FLOW)/tapcell.tcl))
+$(eval $(call top_step,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb 2_1_floorplan.sdc,$(TOP_FLOW)/pdn.tcl))
+$(eval $(call top_step,3_1_place_gp_skip_io,2_floorplan.odb 2_floorplan.sdc,))
+$(eval $(call top_step,3_2_place_iop,3_1_place_gp_skip_io.odb 2_floorplan.sdc,))
+$(eval $(call top_step,3_3_place_gp,3_2_place_iop.odb 2_floorplan.sdc,))
+$(eval $(call top_step,3_4_place_resized,3_3_place_gp.odb 2_floorplan.sdc,))
+$(eval $(call top_step,3_5_place_dp,3_4_place_resized.odb 2_floorplan.sdc,))
+
+# constraints that a step writes beside its database
+$(TOP_RESULTS)/1_synth.sdc: $(TOP_RESULTS)/1_synth.odb ;
+$(TOP_RESULTS)/2_1_floorplan.sdc: $(TOP_RESULTS)/2_1_floorplan.odb ;
+$(TOP_RESULTS)/2_floorplan.sdc: $(TOP_RESULTS)/2_floorplan.odb ;
+
+# the stage databases that the next stage reads
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
+	$(ORFS_TOP) do-2_floorplan do-2_floorplan.sdc
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_5_place_dp.odb
+	$(ORFS_TOP) do-3_place do-3_place.sdc
+
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_RESULTS)/3_place.odb
+
+# Drop at the estimated workload on the first floorplan, fed only at the bumps. The DEF
+# carries the grid to the bump script; the report says pass only within the top's limit.
+$(TOP_RESULTS)/2_floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
+	$(ORFS_TOP) 2_floorplan.odb.def
+	mv $(TOP_RESULTS)/2_floorplan.odb.def $@
+
+$(TOP_STAMPS)/ir_early.inputs: FORCE | $(TOP_RESULTS)/2_floorplan.def
+	@$(call top_digest,$(TOP_RESULTS)/2_floorplan.def $(TOP_FLOW)/bumps.py $(TOP_FLOW)/ir_early.tcl $(TOP_LIMITS),)
+
+$(TOP_REPORTS)/ir_early.rpt: $(TOP_STAMPS)/ir_early.inputs
+	python3 $(TOP_FLOW)/bumps.py --def $(TOP_RESULTS)/2_floorplan.def --toml $(TOP_WORK)/bumps.toml \
+	  --vsrc $(TOP_WORK)/ir_early
+	rm -f $@
+	$(ORFS_TOP) -C $(TOP_WORK)/ir_early run RUN_SCRIPT=$(TOP_FLOW)/ir_early.tcl RUN_LOG_NAME_STEM=ir_early \
+	  IR_SOURCES=$(TOP_WORK)/ir_early TOP_LIMITS=$(TOP_LIMITS)
+	@test -f $@
+
+ir-early-top: $(TOP_REPORTS)/ir_early.rpt
+	@cat $<
+	@grep -q '^result: pass' $<
