@@ -312,8 +312,13 @@ prediction pins on the outer edge, ingress and residual former, the six
 SRAMs in two columns of three (R0 and MY) with their pin edges facing a
 central datapath column, pass one and pass two, and the link, reset, clock
 and scan pins on the inner edge that faces the spine. The south row's
-prediction inputs cross the north slice and the spine on M6 and M7, with
-repeaters in the spine.
+prediction inputs cross the north slice, the spine and their own slice on
+M6 and M7 to reach its outer edge, with repeaters in the spine.
+
+The first top floorplan has a die of 425.5 x 234.4 um (1.82 : 1), slice
+columns at x = 4.3, 110.6, 216.9 and 323.1 um, channels of 8.3 um without
+rows, and a spine of 27.3 um. Thin strips of rows along the north and south
+edges keep the port buffers near their pins.
 
 Layers: slices use M1 to M5 and end their grid in M5 straps. The top routes
 signals to M7, runs M6 and M7 straps onto the slices' M5, and uses M8 and M9
