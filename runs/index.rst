@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis. Setup slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty; hold
+is at the fast corner. Before the clock tree the clocks are ideal. Cells
+count every placed instance, taps and port buffers included. Area is cell
+area in um2, SRAMs excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area
+     - record
+   * - S1
+     - 6516ca2
+     - top
+     - synthesis
+     - -274.6
+     - -20,784
+     - not run
+     - n/a
+     - n/a
+     - 30,587
+     - 4,895
+     - :doc:`axi_port_hold`
+   * - S2
+     - 54e5d20
+     - slice
+     - synthesis
+     - -53.1 (estimate)
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - 17,350
+     - 4,704
+     - :doc:`first_synthesis`
+   * - S3
+     - 54e5d20
+     - top
+     - synthesis
+     - -64.6 (estimate)
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - 30,403
+     - 4,878
+     - :doc:`first_synthesis`
+   * - P1
+     - 54e5d20
+     - slice
+     - detailed placement
+     - +16.9
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 19,582
+     - see record
+     - :doc:`slice_placement`
+   * - I1
+     - 8cab527
+     - top
+     - floorplan with grid, early IR
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`early_ir`
