@@ -98,6 +98,8 @@ if {$mode eq "func"} {
   foreach register $scan_enable { set_case_analysis {*}[register_output $register 1] }
   # The AXI-domain clock mux selects group clock 0 in shift.
   set_case_analysis {*}[register_output $clock_select 1]
+  # axi_clk is not used in shift; it is held low so that its mux input carries nothing
+  set_case_analysis 0 [get_ports axi_clk]
 }
 
 # Port loads and drivers
