@@ -197,7 +197,8 @@ interface, and no requirement was eased to close a finding.
        stages, copies the set and resumes. Each stage also carries the
        weights of its candidates, so the weight that leaves is the one
        evaluated (specification, section Top).
-     - Bench run axi, with commits swept over every cycle offset around sum
-       requests and every result consistent with one register set, and an
+     - Bench run commit, with commits swept in steps of one cycle across the
+       sum requests of eight staggered pairs and every result consistent
+       with exactly one register set, and an
        RTL assertion that the active set never changes while a stage holds a
        request.
