@@ -251,3 +251,55 @@ def test_beats_round_trip() -> None:
     assert m.pair_from_beats(beats) == pair
     # beat 5 holds row 1, columns 8 to 15
     assert beats[5] & 0x3FF == pair.src[m.SIDE + 8]
+
+
+# near-ties, built as the testbench builds them
+
+def balanced_pairs(rng: random.Random, weight_a: int, weight_b: int, scale: int,
+                   split: bool = False) -> list[m.Pair]:
+    """One pair whose samples cancel in twos, or two pairs that cancel sample by sample."""
+    sigma = weight_a + weight_b
+    step = m.WEIGHT_ONE
+    while step > 1 and sigma * (step // 2) % m.WEIGHT_ONE == 0:
+        step //= 2
+    scale = max(scale, step)
+    samples: list[list[tuple[int, int, int]]] = [[], []]
+
+    def realize(r0: int, r1: int) -> tuple[int, int, int]:
+        s = rng.randint(max(0, r0, r1), min(m.SAMPLE_MAX, m.SAMPLE_MAX + min(r0, r1)))
+        return s, s - r0, s - r1
+
+    for _ in range(m.SAMPLES if split else m.SAMPLES // 2):
+        r1 = rng.randint(-scale, scale)
+        d = step * rng.randint(-(scale // step), scale // step)
+        r1_next = r1 + sigma * d // m.WEIGHT_ONE
+        first, second = realize(r1 + d, r1), realize(r1_next - d, r1_next)
+        if split:
+            samples[0].append(first)
+            samples[1].append(second)
+        else:
+            samples[0] += [first, second]
+    return [m.Pair(*map(list, zip(*part))) for part in samples if part]
+
+
+@pytest.mark.parametrize("scale", [15, 90, 255])
+def test_balanced_pairs_tie(scale: int) -> None:
+    rng = random.Random(RNG_SEED + scale)
+    for weight_a, weight_b in itertools.combinations(range(m.WEIGHT_ONE + 1), 2):
+        if (weight_a + weight_b) % m.WEIGHT_ONE == 0:
+            continue
+        (pair,) = balanced_pairs(rng, weight_a, weight_b, scale)
+        sums = m.pair_sums(pair)
+        assert m.d256(weight_a, sums) == m.d256(weight_b, sums)
+        # every sum enters J(a) - J(b), so no error in one of them is hidden
+        for error in (m.Sums(1, 0, 0), m.Sums(0, 1, 0), m.Sums(0, 0, 1)):
+            moved = sums + error
+            assert m.d256(weight_a, moved) != m.d256(weight_b, moved)
+
+
+def test_split_quadrants_tie_together() -> None:
+    rng = random.Random(RNG_SEED)
+    for weight_a, weight_b in ((0, 8), (3, 11), (5, 16)):
+        first, second = (m.pair_sums(p) for p in balanced_pairs(rng, weight_a, weight_b, 255, split=True))
+        assert m.d256(weight_a, first) != m.d256(weight_b, first)
+        assert m.d256(weight_a, first + second) == m.d256(weight_b, first + second)

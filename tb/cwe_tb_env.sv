@@ -13,6 +13,9 @@ package cwe_tb_env;
   localparam int CASE_JOBS = 256;
   localparam int WORKLOAD_ROUNDS = 10;
   localparam int SHIFT_CYCLES = 400;
+  localparam int NEAR_TIE_ROUNDS = 8;
+  localparam int SPLIT_GROUP_ROUNDS = 2;
+  localparam int BANK_WAIT = 200;
 
   // job word of tests/cases/*.jobs.hex
   localparam int JOB_BITS = 256;
@@ -123,6 +126,11 @@ package cwe_tb_env;
     bit scan_fill = 1'b0;
     bit scan_quiet = 1'b0;
     bit shift_check = 1'b0;
+    bit shift_traffic = 1'b0;
+    bit scan_seen = 1'b0;
+    longint scan_rise_cycle = 0;
+    logic [RECON_BITS+RES_BITS+AXI_DATA_BITS+3:0] group0_prev;
+    int group0_moves = 0;
     int recon_armed = 0;
     logic [RECON_BITS-1:0] recon_history [3];
 
@@ -376,10 +384,10 @@ package cwe_tb_env;
         end
       end
       flush_request = 1'b0;
-      vif.pred_valid = pv;
+      vif.pred_valid = shift_traffic ? SLICES'($urandom) : pv;
       for (int s = 0; s < SLICES; s++) vif.pred_data[s] = pd[s];
 
-      vif.res_ready = !res_held && !scan_quiet && rnd(0, 99) < res_ready_pct;
+      vif.res_ready = shift_traffic ? 1'($urandom) : !res_held && !scan_quiet && rnd(0, 99) < res_ready_pct;
 
       // random words toggle half of the recon bits on average
       for (int w = 0; w < RECON_BITS / 32; w++) vif.recon_in[32*w +: 32] = $urandom;
@@ -398,11 +406,16 @@ package cwe_tb_env;
         awv = 1'b0;
         wv = 1'b0;
         arv = 1'b0;
-        vif.awvalid = 1'b0;
-        vif.wvalid = 1'b0;
-        vif.arvalid = 1'b0;
-        vif.bready = 1'b0;
-        vif.rready = 1'b0;
+        // in shift traffic, requests that must all be left waiting
+        vif.awaddr = 12'($urandom);
+        vif.wdata = $urandom;
+        vif.wstrb = 4'($urandom);
+        vif.araddr = 12'($urandom);
+        vif.awvalid = shift_traffic && rnd(0, 9) > 0;
+        vif.wvalid = shift_traffic && rnd(0, 9) > 0;
+        vif.arvalid = shift_traffic && rnd(0, 9) > 0;
+        vif.bready = shift_traffic && rnd(0, 1) > 0;
+        vif.rready = shift_traffic && rnd(0, 1) > 0;
         return;
       end
       if (!awv) begin
@@ -470,6 +483,7 @@ package cwe_tb_env;
         end
       end
 
+      if (!shift_check) group0_prev = {vif.recon_out, vif.res_data, vif.rdata, vif.rresp, vif.bresp};
       recon_history[2] = recon_history[1];
       recon_history[1] = recon_history[0];
       recon_history[0] = vif.recon_in;
@@ -479,9 +493,30 @@ package cwe_tb_env;
         fail($sformatf("recon_out is not recon_in of two cycles before (bits differ: %0d)",
                        $countones(vif.recon_out ^ recon_history[2])));
 
+      // In shift the top's flops run on group clock 0, whose first edge is the
+      // sixth after the one that samples scan_en high (the mode change, then
+      // four dead edges), so their outputs move only every fourth cycle from
+      // there. A change at edge e shows in the sample before edge e + 1.
+      if (vif.scan_en !== 1'b1) scan_seen = 1'b0;
+      else if (!scan_seen) begin
+        scan_seen = 1'b1;
+        scan_rise_cycle = cyc;
+      end
       if (shift_check) begin
+        logic [RECON_BITS+RES_BITS+AXI_DATA_BITS+3:0] group0_now;
+        group0_now = {vif.recon_out, vif.res_data, vif.rdata, vif.rresp, vif.bresp};
+        if (group0_now !== group0_prev) begin
+          if ((cyc - scan_rise_cycle) % 4 != 3)
+            fail($sformatf("outputs of the top's flops moved %0d cycles after scan_en rose, off the group 0 phase",
+                           cyc - scan_rise_cycle - 1));
+          else group0_moves++;
+        end
+        group0_prev = group0_now;
         if (vif.res_valid !== 1'b0) fail("res_valid is not low while shifting");
         if (vif.pred_ready !== '0) fail($sformatf("pred_ready is %b while shifting", vif.pred_ready));
+        if ({vif.awready, vif.wready, vif.arready, vif.bvalid, vif.rvalid} !== '0)
+          fail($sformatf("AXI transfer possible while shifting: awready %b wready %b arready %b bvalid %b rvalid %b",
+                         vif.awready, vif.wready, vif.arready, vif.bvalid, vif.rvalid));
       end
       if (scan_quiet) begin
         res_prev_valid = 1'b0;
@@ -981,6 +1016,11 @@ package cwe_tb_env;
       end while (status[0] !== 1'b0);
     endtask
 
+    // The phase check above needs recon_in to show through at least once.
+    function void check_group0_moves();
+      if (group0_moves == 0) fail("no output of the top's flops moved in shift, so the group 0 phase went unchecked");
+    endfunction
+
     // Stops the encoder and the AXI master, then raises scan_en.
     task enter_shift();
       ports_held = 1'b1;
@@ -1038,11 +1078,13 @@ package cwe_tb_env;
 
       enter_shift();
       cycles(4);
+      group0_moves = 0;
       shift_check = 1'b1;
       print_figure("shift_from_ns", longint'($realtime));
       cycles(SHIFT_CYCLES);
       print_figure("shift_to_ns", longint'($realtime));
       shift_check = 1'b0;
+      check_group0_moves();
       scan_request = 1'b0;
       cycles(16);
       scan_fill = 1'b0;
@@ -1072,6 +1114,38 @@ package cwe_tb_env;
       apply_set(full_set());
       foreach (sizes[i]) enqueue_job(make_job(sizes[i], rnd(0, CONTEXTS - 1), -1), rnd(0, SLICES - 1));
       wait_jobs(40000, "random groups");
+      split_groups(SPLIT_GROUP_ROUNDS);
+    endtask
+
+    // Groups of 16 on the near-tie registers, whose two quadrants on a slice
+    // are balanced only together. The second quadrants are held back until
+    // pass one has read the first bank, so every slice waits at the bank
+    // boundary, and sums that lose either quadrant there move the choice.
+    task split_groups(int rounds);
+      int weight [2];
+      for (int round = 0; round < rounds; round++) begin
+        apply_near_tie_set(1'b1, weight);
+        for (int ctx = 0; ctx < 2; ctx++) begin
+          cwe_job job = new(alloc_id(), MAX_QUADS, ctx);
+          for (int s = 0; s < SLICES; s++) begin
+            cwe_pair first = new();
+            cwe_pair second = new();
+            do first.fill_balanced(weight[0], weight[1], second);
+            while (d256(first.s00, first.s11, first.s01, weight[0]) ==
+                   d256(first.s00, first.s11, first.s01, weight[1]));
+            if (d256(first.s00 + second.s00, first.s11 + second.s11, first.s01 + second.s01, weight[0]) !=
+                d256(first.s00 + second.s00, first.s11 + second.s11, first.s01 + second.s01, weight[1]))
+              fail($sformatf("split quadrants for weights %0d and %0d are not balanced", weight[0], weight[1]));
+            job.quadrant.push_back(first);
+            job.quadrant.push_back(second);
+          end
+          for (int s = 0; s < SLICES; s++) put_pair(job, 2 * s, s);
+          for (int s = 0; s < SLICES; s++) wait_sent(job.quadrant[2 * s], 2000, "first quadrants of a split group");
+          cycles(BANK_WAIT);
+          for (int s = 0; s < SLICES; s++) put_pair(job, 2 * s + 1, s);
+          wait_jobs(4000, $sformatf("split group, round %0d", round));
+        end
+      end
     endtask
 
     // 4: the issue-order rule broken, as the interface allows
@@ -1322,6 +1396,25 @@ package cwe_tb_env;
       read_status(status);
       if (status !== 32'h0) fail($sformatf("STATUS 0x%08h when idle", status));
 
+      // A slice stays busy until its cost is taken. The result of slice 0
+      // waits at the port, so on slices 1 to 7 the first cost waits in the
+      // result merge and the second at the slice, which holds nothing else.
+      res_held = 1'b1;
+      enqueue_job(make_job(0, 3, 0), 0);
+      for (int i = 0; i < 3000 && !res_prev_valid; i++) @(posedge vif.clk);
+      if (!res_prev_valid) fail("no result came from slice 0 while res_ready was held low");
+      for (int r = 0; r < 2; r++)
+        for (int s = 1; s < SLICES; s++) enqueue_job(make_job(0, 3, 0), s);
+      cycles(8 * PAIR_BUDGET);
+      read_status(status);
+      if (status[15:8] !== 8'hFE)
+        fail($sformatf("STATUS 0x%08h with costs waiting on slices 1 to 7 and slice 0 empty", status));
+      res_held = 1'b0;
+      wait_jobs(4000, "costs waiting");
+      cycles(30);
+      read_status(status);
+      if (status !== 32'h0) fail($sformatf("STATUS 0x%08h when idle", status));
+
       // a full update and its commit while pairs flow
       singles(4);
       cycles(300);
@@ -1340,6 +1433,69 @@ package cwe_tb_env;
       start_run();
       run_case("example");
       run_case("weights");
+      near_ties(NEAR_TIE_ROUNDS);
+    endtask
+
+    // Near-ties. Every index takes one of two weights, and every pair is built
+    // so that both weights give exactly the same distortion, so the choice
+    // rests on the rates alone. In each context one index is cheapest, and an
+    // index of the other weight ties with it (when later) or misses it by one
+    // rate step (when earlier); the rest are at most two steps dearer. The two
+    // contexts 2s and 2s + 1 put the winner on different weights, so an error
+    // of either sign in a sum, in the cost of an index or in the minimum
+    // changes the index chosen in at least one of them.
+    task apply_near_tie_set(bit small_lambda, output int weight [2]);
+      regset set = active_history[active_hi()].copy();
+      int count [2];
+      int winner, rival, base, first_winner;
+      do begin
+        weight[0] = rnd(0, MAX_WEIGHT);
+        weight[1] = rnd(0, MAX_WEIGHT);
+      end while (weight[0] == weight[1] || (weight[0] + weight[1]) % MAX_WEIGHT == 0);
+      do begin
+        count = '{0, 0};
+        for (int i = 0; i < INDICES; i++) begin
+          int k = rnd(0, 1);
+          set.weights[i] = weight[k];
+          count[k]++;
+        end
+      end while (count[0] == 0 || count[1] == 0);
+      set.enable = 255;
+      set.lambda = small_lambda ? 1 : rnd(2, (1 << LAMBDA_BITS) - 1);
+
+      for (int ctx = 0; ctx < CONTEXTS; ctx += 2) begin
+        for (int k = 0; k < 2; k++) begin
+          // the first context of the two may pick either weight, the second the other
+          do winner = rnd(0, INDICES - 1);
+          while (k == 1 && set.weights[winner] == set.weights[first_winner]);
+          do rival = rnd(0, INDICES - 1);
+          while (set.weights[rival] == set.weights[winner]);
+          base = rnd(0, 200);
+          for (int i = 0; i < INDICES; i++)
+            set.rates[ctx + k][i] = base + (i == winner ? 0 : i == rival ? (rival < winner ? 1 : 0)
+                                                        : rnd(i > winner ? 0 : 1, 2));
+          first_winner = winner;
+        end
+      end
+      apply_set(set);
+    endtask
+
+    // single pairs, contexts 2s and 2s + 1 on slice s
+    task near_ties(int rounds);
+      int weight [2];
+      for (int round = 0; round < rounds; round++) begin
+        apply_near_tie_set(round % 3 != 2, weight);
+        for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+          cwe_job job = new(alloc_id(), 0, ctx);
+          cwe_pair pair = new();
+          pair.fill_balanced(weight[0], weight[1]);
+          if (d256(pair.s00, pair.s11, pair.s01, weight[0]) != d256(pair.s00, pair.s11, pair.s01, weight[1]))
+            fail($sformatf("near-tie pair for weights %0d and %0d is not balanced", weight[0], weight[1]));
+          job.quadrant.push_back(pair);
+          enqueue_job(job, ctx / 2);
+        end
+        wait_jobs(4000, $sformatf("near-ties, round %0d", round));
+      end
     endtask
 
     // 8: core reset alone
@@ -1578,9 +1734,13 @@ package cwe_tb_env;
         if (variant >= 4) @(posedge vif.clk);
         enter_shift();
         cycles(4);
+        group0_moves = 0;
         shift_check = 1'b1;
+        shift_traffic = 1'b1;
         cycles(length - 4);
         shift_check = 1'b0;
+        check_group0_moves();
+        shift_traffic = 1'b0;
         scan_request = 1'b0;
         cycles(14);
         scan_fill = 1'b0;

@@ -316,6 +316,47 @@ package cwe_tb_ref;
       endcase
       finish();
     endfunction
+
+    // one sample from its two residuals, with a random source that keeps
+    // both predictions in range
+    function void set_residuals(int i, int r0, int r1);
+      int low = r0 > r1 ? r0 : r1;
+      int high = SAMPLE_MAX + (r0 < r1 ? r0 : r1);
+      src[i] = rnd(low < 0 ? 0 : low, high > SAMPLE_MAX ? SAMPLE_MAX : high);
+      pred0[i] = src[i] - r0;
+      pred1[i] = src[i] - r1;
+    endfunction
+
+    // Residuals whose distortion is exactly the same at weight_a and weight_b.
+    // With d = r0 - r1 and sigma = weight_a + weight_b, D256(b) - D256(a) is
+    // (b - a) times the sum of d (sigma d + 32 r1), so each sample with d != 0
+    // is matched by one with -d and r1 + sigma d / 16, whose term cancels it.
+    // The match is the next sample, or with a partner the same sample of the
+    // partner, and then only the two pairs together are balanced.
+    function void fill_balanced(int weight_a, int weight_b, cwe_pair partner = null);
+      int sigma = weight_a + weight_b;
+      int step = MAX_WEIGHT;
+      int scale, r1, d, r1_next;
+      cwe_pair other = partner == null ? this : partner;
+      int stride = partner == null ? 2 : 1;
+      int offset = partner == null ? 1 : 0;
+      while (step > 1 && (sigma * (step / 2)) % MAX_WEIGHT == 0) step /= 2;
+      case (rnd(0, 2))
+        0: scale = 15;
+        1: scale = 90;
+        default: scale = 255;
+      endcase
+      scale = scale < step ? step : scale;
+      for (int i = 0; i < SAMPLES; i += stride) begin
+        r1 = rnd(-scale, scale);
+        d = rnd(0, 4) == 0 ? 0 : step * rnd(-scale / step, scale / step);
+        r1_next = d == 0 ? rnd(-scale, scale) : r1 + sigma * d / MAX_WEIGHT;
+        set_residuals(i, r1 + d, r1);
+        other.set_residuals(i + offset, r1_next - d, r1_next);
+      end
+      finish();
+      if (partner != null) partner.finish();
+    endfunction
   endclass
 
   // one pair or one group, as one result
