@@ -80,10 +80,15 @@ ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLICE_COMMON = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/rc.tcl
 
-# $(call slice_step,STEP,UPSTREAM FILES,OWN INPUTS)
-define slice_step
+# $(call slice_stamp,NAME,UPSTREAM FILES,OWN INPUTS)
+define slice_stamp
 $(SLICE_STAMPS)/$(1).inputs: FORCE | $(addprefix $(SLICE_RESULTS)/,$(2))
 	@$$(call digest,$(addprefix $(SLICE_RESULTS)/,$(2)) $(SLICE_COMMON) $(3),$(LAYOUT_DONT_USE))
+endef
+
+# $(call slice_step,STEP,UPSTREAM FILES,OWN INPUTS)
+define slice_step
+$(call slice_stamp,$(1),$(2),$(3))
 
 $(SLICE_RESULTS)/$(1).odb: $(SLICE_STAMPS)/$(1).inputs
 	$$(ORFS_SLICE) do-$(1)
@@ -125,9 +130,67 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/2_4_floorplan_pdn.odb
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_5_place_dp.odb
 	$(ORFS_SLICE) do-3_place do-3_place.sdc
 
-.PHONY: floorplan-slice place-slice check-floorplan
+# clock tree
+$(SLICE_RESULTS)/3_place.sdc: $(SLICE_RESULTS)/3_place.odb ;
+SLICE_BACKEND = $(SLICE_FLOW)/backend.mk
+SLICE_REPORT_TCL = $(SLICE_FLOW)/sram_clock.tcl $(SLICE_FLOW)/reports.tcl
+$(eval $(call slice_step,4_1_cts,3_place.odb 3_place.sdc,$(SLICE_BACKEND) \
+	$(SLICE_FLOW)/post_cts.tcl $(SLICE_REPORT_TCL) constraints/cwe_slice.sdc))
+$(SLICE_RESULTS)/4_cts.sdc: $(SLICE_RESULTS)/4_1_cts.odb ;
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/4_1_cts.odb
+	$(ORFS_SLICE) do-4_cts
+
+# routing
+$(eval $(call slice_step,5_1_grt,4_cts.odb 4_cts.sdc,$(SLICE_BACKEND) $(SLICE_FLOW)/post_grt.tcl \
+	$(SLICE_REPORT_TCL)))
+$(SLICE_RESULTS)/5_1_grt.sdc: $(SLICE_RESULTS)/5_1_grt.odb ;
+$(eval $(call slice_step,5_2_route,5_1_grt.odb 5_1_grt.sdc,$(SLICE_BACKEND)))
+$(eval $(call slice_step,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(SLICE_BACKEND)))
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_3_fillcell.odb
+	$(ORFS_SLICE) do-5_route do-5_route.sdc
+$(SLICE_RESULTS)/5_route.sdc: $(SLICE_RESULTS)/5_route.odb ;
+
+# final database, DEF, netlist and parasitics, then the GDS
+$(eval $(call slice_stamp,6_final,5_route.odb 5_route.sdc,$(SLICE_BACKEND)))
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_STAMPS)/6_final.inputs
+	$(ORFS_SLICE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef: \
+	$(SLICE_RESULTS)/6_final.odb ;
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
+	$(ORFS_SLICE) do-gds
+
+# Timing views, a corner a session, and the timing of each mode and corner.
+# CORNERS on the command line leaves a session one corner's libraries.
+SLICE_VIEWS := $(SLICE_WORK)/views
+SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/cwe_slice/base
+$(eval $(call slice_stamp,views,6_final.odb 6_final.spef,$(SLICE_BACKEND) flow/common/block_views.tcl \
+	constraints/cwe_slice.sdc))
+$(SLICE_VIEWS)/cwe_slice_%.lib: $(SLICE_STAMPS)/views.inputs
+	$(ORFS_SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/block_views.tcl RUN_LOG_NAME_STEM=7_views_$* \
+		CORNERS=$* VIEWS_DIR=$(SLICE_VIEWS) BLOCK_LEF=$(if $(filter slow,$*),1,0)
+$(SLICE_VIEWS)/cwe_slice.lef: $(SLICE_VIEWS)/cwe_slice_slow.lib ;
+
+$(eval $(call slice_stamp,timing,6_final.odb 6_final.spef,$(SLICE_BACKEND) \
+	$(SLICE_FLOW)/final_timing.tcl $(SLICE_REPORT_TCL) constraints/cwe_slice.sdc))
+$(SLICE_REPORTS)/7_timing_%.rpt: $(SLICE_STAMPS)/timing.inputs
+	$(ORFS_SLICE) run RUN_SCRIPT=$(ROOT)/$(SLICE_FLOW)/final_timing.tcl RUN_LOG_NAME_STEM=7_timing_$* \
+		SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*))
+
+SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/cwe_slice,.lef _slow.lib _typ.lib _fast.lib)
+SLICE_TIMING_FILES = $(foreach mode,func shift,$(foreach corner,slow typ fast, \
+	$(SLICE_REPORTS)/7_timing_$(mode)_$(corner).rpt))
+
+.PHONY: floorplan-slice place-slice check-floorplan cts-slice route-slice gds-slice views-slice \
+	timing-slice slice
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_place.odb
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+gds-slice: $(SLICE_RESULTS)/6_final.gds
+views-slice: $(SLICE_VIEW_FILES)
+timing-slice: $(SLICE_TIMING_FILES)
+	@grep -H "WNS" $^
+slice: gds-slice views-slice timing-slice
 
 check-floorplan: $(SLICE_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --config $(SLICE_FLOW)/config.mk \

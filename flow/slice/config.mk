@@ -56,3 +56,6 @@ export PLACE_DENSITY = 0.65
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)post_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, routing and views
+include $(SLICE_DIR)backend.mk
