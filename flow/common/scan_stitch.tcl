@@ -39,11 +39,17 @@ proc scan_drop_tie_net {net} {
     odb::dbNet_destroy $net
 }
 
-proc scan_stitch {chain_file max_length {in_base scan_in} {out_base scan_out}} {
+# By default the chains take the whole scan bus. A level that owns only part
+# of it gives the first bit and the number of chains.
+proc scan_stitch {chain_file max_length {in_base scan_in} {out_base scan_out} {first 0} {chains ""}} {
     set block [ord::get_db_block]
-    set chains [scan_bus_width $block $in_base]
-    if {$chains == 0 || $chains != [scan_bus_width $block $out_base]} {
+    set width [scan_bus_width $block $in_base]
+    if {$width == 0 || $width != [scan_bus_width $block $out_base]} {
         error "scan_stitch: $in_base and $out_base must be buses of one width"
+    }
+    if {$chains eq ""} { set chains [expr {$width - $first}] }
+    if {$first < 0 || $chains < 1 || $first + $chains > $width} {
+        error "scan_stitch: chains $first to [expr {$first + $chains - 1}] do not fit $in_base of $width bits"
     }
 
     # scan flops with their places
@@ -70,9 +76,14 @@ proc scan_stitch {chain_file max_length {in_base scan_in} {out_base scan_out}} {
 
     # wire each chain from its input port through its flops to its output port
     set records {}
-    set chain 0
+    set chain $first
     foreach cells [scan_strips $flops $chains] {
-        set in_net [[$block findBTerm "$in_base\[$chain\]"] getNet]
+        set in_term [$block findBTerm "$in_base\[$chain\]"]
+        set in_net [$in_term getNet]
+        if {$in_net eq "NULL"} {
+            set in_net [odb::dbNet_create $block "$in_base\[$chain\]"]
+            $in_term connect $in_net
+        }
         set out_term [$block findBTerm "$out_base\[$chain\]"]
         set previous $in_net
         set names {}
@@ -113,7 +124,7 @@ proc scan_write_chains {path records} {
     puts $out "  \"cell_output\": \"QN\","
     puts $out "  \"cell_inverts\": true,"
     puts $out "  \"chains\": \["
-    set last [expr {[llength $records] - 1}]
+    set last [lindex $records end 0]
     foreach record $records {
         lassign $record index in_port out_port names
         puts $out "    \{"

@@ -11,20 +11,51 @@ proc scan_twin {master} {
     return ""
 }
 
-proc scan_swap {enable_port} {
+proc scan_kept {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+# The enable is a port, or with -net an inner net. -keep lists the patterns
+# of instances whose flops stay plain.
+proc scan_swap {enable args} {
+    set on_net 0
+    set keep {}
+    while {[llength $args]} {
+        set args [lassign $args option]
+        switch -- $option {
+            -net { set on_net 1 }
+            -keep { set args [lassign $args keep] }
+            default { error "scan_swap: unknown option $option" }
+        }
+    }
+
     set db [ord::get_db]
     set block [ord::get_db_block]
-    set enable [$block findBTerm $enable_port]
-    if {$enable eq "NULL"} { error "scan_swap: no port $enable_port" }
-    set enable_net [$enable getNet]
+    if {$on_net} {
+        set enable_net [$block findNet $enable]
+        if {$enable_net eq "NULL"} { error "scan_swap: no net $enable" }
+    } else {
+        set port [$block findBTerm $enable]
+        if {$port eq "NULL"} { error "scan_swap: no port $enable" }
+        set enable_net [$port getNet]
+    }
 
     set swapped 0
+    set kept 0
     set refused {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$master isSequential] || [$master isBlock]} continue
         set name [$master getName]
         if {[string match SDF* $name] || [string match ICG* $name]} continue
+        set inst_name [$inst getName]
+        if {[scan_kept $inst_name $keep]} {
+            incr kept
+            continue
+        }
         set twin [scan_twin $name]
         if {$twin eq "" || [set scan [$db findMaster $twin]] eq "NULL"} {
             lappend refused "[$inst getName] ($name)"
@@ -32,7 +63,6 @@ proc scan_swap {enable_port} {
         }
 
         # make the twin
-        set inst_name [$inst getName]
         set nets {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
@@ -61,6 +91,6 @@ proc scan_swap {enable_port} {
     if {[llength $refused]} {
         error "scan_swap: [llength $refused] registers have no scan twin, such as [lrange $refused 0 4]"
     }
-    utl::info FLW 901 "scan_swap: $swapped registers now scan flops, enable on $enable_port"
+    utl::info FLW 901 "scan_swap: $swapped registers now scan flops, enable on $enable, $kept kept plain"
     return $swapped
 }

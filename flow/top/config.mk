@@ -30,11 +30,21 @@ export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(TOP_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
+# scan: flops swapped after the floorplan, the top's chains stitched after a first placement
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/post_floorplan.tcl
+export TOP_CONSTRAINTS = $(TOP_SDC_FILE)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/stitch.tcl
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.json
+# The interface allows 300 flops a chain, but the top's 16 chains must hold about 7,740 scan
+# flops, 484 each. The limit here follows the flop count until the top has more chains.
+export SCAN_MAX_CHAIN_LENGTH = 500
+
 # layers: signals to M7, M8 and M9 for supply only
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# placement
+# placement, with setup repair at the slow corner after detailed placement
 export PLACE_DENSITY = 0.55
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 export SKIP_REPORT_METRICS = 1

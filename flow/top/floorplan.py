@@ -100,13 +100,15 @@ def tcl(floor, sizes):
     return "\n".join(lines)
 
 
-def make_variables(floor):
+def make_variables(floor, sizes):
     die_x, die_y = floor["die"]
     core = " ".join(f"{value:.3f}" for value in floor["core"])
     return "\n".join([
-        "# Top outline (written by flow/top/floorplan.py)",
+        "# Top outline and scan chains (written by flow/top/floorplan.py)",
         f"export DIE_AREA = 0 0 {die_x:.3f} {die_y:.3f}",
         f"export CORE_AREA = {core}",
+        f"export SCAN_FIRST_CHAIN = {sizes['SLICES'] * sizes['SLICE_CHAINS']}",
+        f"export SCAN_CHAIN_COUNT = {sizes['TOP_CHAINS']}",
         "",
     ])
 
@@ -139,7 +141,7 @@ def main():
     if floor["channel"] > 12.0:
         raise SystemExit(f"channel of {floor['channel']} um is over the 12 um allowed")
     write_if_changed(args.tcl, tcl(floor, sizes))
-    write_if_changed(args.mk, make_variables(floor))
+    write_if_changed(args.mk, make_variables(floor, sizes))
 
     die_x, die_y = floor["die"]
     print(f"die {die_x:.3f} x {die_y:.3f} um ({die_x / die_y:.2f} : 1), slice {width} x {height} um, "

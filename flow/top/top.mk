@@ -1,4 +1,4 @@
-# Top level: floorplan, power grid, early drop analysis and placement
+# Top level: floorplan, scan, power grid, early drop analysis, placement and its picture
 #
 # Each stage runs alone through its do- target, and only when the digest of its inputs
 # changes, so a touch redoes nothing. The synthesis results are marked old (-o), which keeps
@@ -50,7 +50,7 @@ $(TOP_RESULTS)/$(1).odb: $(TOP_STAMPS)/$(1).inputs
 	$$(ORFS_TOP) do-$(1)
 endef
 
-.PHONY: FORCE floorplan-top place-top ir-early-top
+.PHONY: FORCE floorplan-top place-top ir-early-top picture-top
 FORCE:
 
 # the netlist and constraints, copied only when their content differs
@@ -69,15 +69,18 @@ $(TOP_WORK)/floorplan.mk $(TOP_WORK)/floorplan.tcl &: $(SLICE_LEF) $(TOP_FLOW)/f
 	@touch $(TOP_WORK)/floorplan.mk $(TOP_WORK)/floorplan.tcl
 
 $(eval $(call top_step,1_synth,1_2_yosys.v 1_2_yosys.sdc,))
-$(eval $(call top_step,2_1_floorplan,1_synth.odb 1_synth.sdc,$(TOP_WORK)/floorplan.tcl $(TOP_FLOW)/floorplan_util.tcl))
+$(eval $(call top_step,2_1_floorplan,1_synth.odb 1_synth.sdc,$(TOP_WORK)/floorplan.tcl $(TOP_FLOW)/floorplan_util.tcl \
+	$(TOP_FLOW)/post_floorplan.tcl $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOP_SDC)))
 $(eval $(call top_step,2_2_floorplan_macro,2_1_floorplan.odb 2_1_floorplan.sdc,))
 $(eval $(call top_step,2_3_floorplan_tapcell,2_2_floorplan_macro.odb 2_1_floorplan.sdc,$(TOP_FLOW)/tapcell.tcl))
 $(eval $(call top_step,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb 2_1_floorplan.sdc,$(TOP_FLOW)/pdn.tcl))
-$(eval $(call top_step,3_1_place_gp_skip_io,2_floorplan.odb 2_floorplan.sdc,))
+$(eval $(call top_step,3_1_place_gp_skip_io,2_floorplan.odb 2_floorplan.sdc,$(TOP_FLOW)/stitch.tcl \
+	$(TOP_ROOT)/flow/common/scan_stitch.tcl))
 $(eval $(call top_step,3_2_place_iop,3_1_place_gp_skip_io.odb 2_floorplan.sdc,))
 $(eval $(call top_step,3_3_place_gp,3_2_place_iop.odb 2_floorplan.sdc,))
 $(eval $(call top_step,3_4_place_resized,3_3_place_gp.odb 2_floorplan.sdc,))
-$(eval $(call top_step,3_5_place_dp,3_4_place_resized.odb 2_floorplan.sdc,))
+$(eval $(call top_step,3_5_place_dp,3_4_place_resized.odb 2_floorplan.sdc,$(TOP_FLOW)/post_place.tcl \
+	$(TOP_FLOW)/chains.tcl))
 
 # constraints that a step writes beside its database
 $(TOP_RESULTS)/1_synth.sdc: $(TOP_RESULTS)/1_synth.odb ;
@@ -91,8 +94,26 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_5_place_dp.odb
 	$(ORFS_TOP) do-3_place do-3_place.sdc
 
+# DEF copies for the tools that read no database of the router's
+$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb
+	$(ORFS_TOP) 3_place.odb.def
+	mv $(TOP_RESULTS)/3_place.odb.def $@
+
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
-place-top: $(TOP_RESULTS)/3_place.odb
+place-top: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def
+
+# picture of the placed top, about 900 pixels wide
+OPENROAD ?= openroad
+TOP_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+$(TOP_WORK)/cwe_top_placed.png: $(TOP_RESULTS)/3_place.def $(TOP_FLOW)/picture.tcl $(SLICE_LEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_KIT_LEFS) $(abspath $(SLICE_LEF))" PICTURE_DEF=$< \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=900 $(OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl > $(TOP_WORK)/picture.log 2>&1
+	@test -s $@
+
+picture-top: $(TOP_WORK)/cwe_top_placed.png
 
 # Drop at the estimated workload on the first floorplan, fed only at the bumps. The DEF
 # carries the grid to the bump script; the report says pass only within the top's limit.
