@@ -164,10 +164,14 @@ interface, and no requirement was eased to close a finding.
      - minor
      - The SRAMs stand in two columns of three, R0 and MY, with their pin
        edges facing a central datapath column (specification, section
-       Floorplan). The review also asked for the SRAM clock to be delayed by
-       about the hold requirement, which the specification does not state
-       yet.
-     - The hold-buffer area check (later run).
+       Floorplan). The review's fix also delayed the SRAM clock by about the
+       hold requirement, but a late capture clock adds to input hold: with
+       the SRAM clock 40 ps later, 401 of the 438 SRAM inputs had under 10 ps
+       of hold before repair. The SRAM clocks are therefore built to arrive
+       about 50 ps early at FF (specification, section Clocks and modes),
+       and no SRAM input needed a hold buffer.
+     - The routed slice: 91.5 um2 of hold buffers in 3,101 um2 of cells
+       (run R1); the hold-buffer area check over both levels is a later run.
    * - R1
      - ``axi_clk`` rises at 0, 2 and 4 ns. After a capture the internal scan
        enable rises at 1 ns and the group gates shut for four cycles, but the

@@ -269,10 +269,14 @@ domains, join group 0. The sequencer in ``cwe_test_clocks`` runs on the raw
   together make the glitch-free switch. The sequencer needs no knowledge of
   the phase of ``axi_clk``, which is therefore not used in shift.
 
-The SRAM clocks come from the clock gates in the SRAM wrappers and are
-built to arrive about 50 ps after the slice's register clocks, which covers
-the SRAMs' input hold requirement without a hold buffer on every input.
-Their reads have about 0.7 ns to spare, so the late clock costs nothing.
+The SRAM clocks come from the clock gates in the SRAM wrappers, which hang
+on a buffer of their own for each SRAM column, fed from the root of the
+slice's clock tree. They arrive ahead of the mean of the slice's register
+clocks: about 50 ps at the fast corner, where hold binds, and 80 to 90 ps at
+the slow corner. This covers the SRAMs' 50 ps input hold without a hold
+buffer on any input. A late SRAM clock would add to that hold requirement
+instead of covering it. The SRAM inputs have over 0.4 ns of setup to spare,
+so the early clock costs nothing, and the reads gain the lead.
 
 The internal scan enable therefore has four ``clk`` cycles to settle at
 every scan-enable pin and test enable before the next group clock edge.
