@@ -96,12 +96,12 @@ same source, with its rising edges on every other rising edge of ``clk``.
      - scan enable, see Scan
    * - ``scan_in``
      - in
-     - 144
+     - 160
      - shift clocks
      - chain inputs
    * - ``scan_out``
      - out
-     - 144
+     - 160
      - shift clocks
      - chain outputs
 
@@ -534,8 +534,11 @@ pin and every clock gate's test enable.
 - Lowering ``scan_en`` ends shift once group 3 has pulsed, so every group
   has shifted the same number of times, stops every group clock for four
   cycles, and then opens them all for capture.
-- While ``scan_en`` is high, ``pred<N>_ready`` and ``res_valid`` are held
-  low, so no transfer is taken in shift.
+- While ``scan_en`` is high, ``pred<N>_ready``, ``res_valid``,
+  ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
+  and ``s_axi_rvalid`` are held low, so no transfer is taken in shift. The
+  top's own flops, ``recon_out`` and ``res_data`` among them, change in
+  shift only at group clock 0 edges.
 - The AXI-domain flops are clocked by ``axi_clk`` in functional mode and by
   group clock 0 in shift. Their clock is stopped for the same four cycles,
   and the switch between the two clocks happens inside that time.
@@ -548,7 +551,7 @@ pin and every clock gate's test enable.
 
 Chains 0 to 127 belong to the slices (16 a slice, slice s owning chains
 16s to 16s + 15, on its own ``scan_in`` and ``scan_out`` bits) and chains
-128 to 143 to the top. In the RTL every ``scan_out`` bit is 0, since the
+128 to 159 to the top. In the RTL every ``scan_out`` bit is 0, since the
 chains are stitched in layout. After shift the functional state is
 whatever was shifted in, so both resets are applied before functional use.
 ``rst_n`` ends shift at once, whatever group pulsed last, followed by the
