@@ -90,8 +90,8 @@ IR reports               static drop for the functional and shift workloads
 Scan
 ----
 
-Scan is full, with 144 chains. Slice s owns chains 16s to 16s + 15, and
-chains 128 to 143 belong to the top. Group g is the column of slices 2g and
+Scan is full, with 160 chains. Slice s owns chains 16s to 16s + 15, and
+chains 128 to 159 belong to the top. Group g is the column of slices 2g and
 2g+1, and every flop of the top, in both clock domains, is in group 0. The
 tester drives ``scan_en`` on ``clk``, which keeps its 1.0 ns period in
 shift, and the block sequences its own clocks:

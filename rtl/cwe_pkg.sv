@@ -11,7 +11,7 @@ package cwe_pkg;
 
   // scan chains
   localparam int SLICE_CHAINS = 16;
-  localparam int TOP_CHAINS = 16;
+  localparam int TOP_CHAINS = 32;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // prediction beat: pred<N>_data

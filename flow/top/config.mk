@@ -35,9 +35,7 @@ export POST_FLOORPLAN_TCL = $(TOP_DIR)/post_floorplan.tcl
 export TOP_CONSTRAINTS = $(TOP_SDC_FILE)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/stitch.tcl
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.json
-# The interface allows 300 flops a chain, but the top's 16 chains must hold about 7,740 scan
-# flops, 484 each. The limit here follows the flop count until the top has more chains.
-export SCAN_MAX_CHAIN_LENGTH = 500
+export SCAN_MAX_CHAIN_LENGTH = 300
 
 # layers: signals to M7, M8 and M9 for supply only
 export MIN_ROUTING_LAYER = M2
