@@ -198,6 +198,16 @@ check-floorplan: $(SLICE_RESULTS)/3_place.odb
 		--chains $(SLICE_RESULTS)/scan_chains.json --tech-lef $(KIT)/lef/asap7_tech_1x_201209.lef \
 		$(addprefix --lef ,$(wordlist 2,$(words $(SYNTH_LEFS)),$(SYNTH_LEFS)))
 
+# picture of the routed slice, for the README
+SLICE_PICTURE := $(SLICE_WORK)/cwe_slice_routed.png
+$(SLICE_PICTURE): $(SLICE_RESULTS)/6_final.def $(SLICE_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=500 \
+		openroad -exit -no_splash $(SLICE_FLOW)/picture.tcl > $(SLICE_WORK)/picture.log 2>&1
+
+.PHONY: picture-slice
+picture-slice: $(SLICE_PICTURE)
+	cp $< doc/cwe_slice_routed.png
+
 # other levels
 -include flow/top/top.mk
 include flow/ci.mk
