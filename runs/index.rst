@@ -82,3 +82,15 @@ area in um2, SRAMs excluded.
      - n/a
      - n/a
      - :doc:`early_ir`
+   * - P2
+     - bd3652f
+     - top
+     - detailed placement
+     - +24.7
+     - 0
+     - -0.4 (ideal clocks)
+     - not run
+     - not run
+     - 50,256
+     - 7,336
+     - :doc:`top_placement`
