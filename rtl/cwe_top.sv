@@ -382,9 +382,10 @@ module cwe_top
 
   // The commit copies the active set only into an empty evaluator, so an
   // evaluation never sees two sets. The check rests in reset and in shift,
-  // where the open clock gates load the set without a commit, and it uses
+  // where the open clock gates load the set without a commit, and at the
+  // first edge after shift, whose previous sample is a shift edge's. It uses
   // the rst_n port as well because the registered copies start unknown.
   active_set_stable: assert property (@(posedge core_clock) disable iff (!rst_n || !core_reset_n || !functional)
-    !evaluator_empty |-> $stable({lambda, index_enable, weights, rates}));
+    !evaluator_empty && $past(functional) |-> $stable({lambda, index_enable, weights, rates}));
 
 endmodule
