@@ -94,3 +94,27 @@ area in um2, SRAMs excluded.
      - 50,256
      - 7,336
      - :doc:`top_placement`
+   * - R1
+     - d9b6e0a
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +35.8
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 19,890
+     - 3,103
+     - :doc:`slice_signoff`
+   * - R2
+     - 45820cc
+     - slice
+     - power and IR, busy window
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19,890
+     - 3,103
+     - :doc:`slice_signoff`
