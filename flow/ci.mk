@@ -8,6 +8,7 @@ SLICE_CHECK_SDC ?= constraints/cwe_slice.sdc
 SLICE_NETLIST := $(CI_DIR)/cwe_slice/cwe_slice.v
 
 include tools/ci.mk
+include tools/checks.mk tests/shift_sim.mk
 
 # ------------------------------------------------------------- netlist
 
@@ -52,8 +53,11 @@ SRAM_POWER_VIEW := $(BUILD)/views/fakeram7_128x64_power.lib
 $(SRAM_POWER_VIEW): scripts/sram_power_view.py $(LIB_DIR)/fakeram7_128x64.lib
 	python3 scripts/sram_power_view.py $(LIB_DIR)/fakeram7_128x64.lib $@
 
-.PHONY: ci ci-model ci-function ci-slice ci-early
-ci: ci-model ci-function ci-slice ci-early
+.PHONY: ci ci-model ci-function ci-slice ci-early own-checks
+ci: ci-model ci-function reset-x ci-slice ci-early
+
+# the project's own checks of the routed slice and the placed top, outside CI
+own-checks: reset-x shift-sim-slice target-checks
 
 ci-model:
 	python3 -m pytest -q model
