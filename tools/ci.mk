@@ -30,8 +30,8 @@ $(EQ_DIR)/in/stages: $(SYNTH_DIR)/cwe_slice.v
 
 # eqcheck refuses a path through a symbolic link and inputs in the folder
 # it runs in, so it runs in the real folder with its inputs in in/.
-.PHONY: eqcheck-slice
-eqcheck-slice: $(EQ_NETLIST) $(EQ_DIR)/in/reference.v $(EQ_DIR)/in/stages tools/eqcheck_job.py
+.PHONY: equivalence-slice
+equivalence-slice: $(EQ_NETLIST) $(EQ_DIR)/in/reference.v $(EQ_DIR)/in/stages tools/eqcheck_job.py
 	@echo "equivalence of $(EQ_NETLIST) with the RTL of cwe_slice, log in $(EQ_DIR)/eqcheck.out"
 	@real=$$(realpath $(EQ_DIR)) && python3 tools/eqcheck_job.py --dir $$real --netlist $(EQ_NETLIST) \
 		$(EQ_JOB_OPTIONS) $(addprefix --lib ,$(EQ_LIBS)) --threads $(NUM_CORES) --wall $(EQCHECK_WALL)
@@ -39,5 +39,5 @@ eqcheck-slice: $(EQ_NETLIST) $(EQ_DIR)/in/reference.v $(EQ_DIR)/in/stages tools/
 	$(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	grep -h 'Verdict:' eqcheck.out | sed 's/^.*Verdict: //'; \
 	if [ $$status -ne 0 ] || ! grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.out; then \
-		echo "eqcheck-slice: no proof, eqcheck exit $$status"; exit 1; \
+		echo "equivalence-slice: no proof, eqcheck exit $$status"; exit 1; \
 	fi
