@@ -68,7 +68,7 @@ ci-function: $(SRAM_POWER_VIEW)
 	$(SIGNOFF) run signoff/cwe_slice.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_slice
 
 # the slice through placement, its floorplan targets, checks and proof
-ci-slice: check-floorplan place-checks-slice eqcheck-slice
+ci-slice: check-floorplan place-checks-slice equivalence-slice
 
 # constraints of every level: the placed slice, the synthesized top
 ci-early: $(SRAM_POWER_VIEW) $(SLICE_RESULTS)/3_place.odb $(SYNTH_DIR)/cwe_top.v

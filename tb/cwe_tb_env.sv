@@ -709,7 +709,7 @@ package cwe_tb_env;
       end
     endtask
 
-    // scenario helpers
+    // scenario steps
 
     task cycles(int count);
       repeat (count) @(posedge vif.clk);
