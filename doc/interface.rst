@@ -544,7 +544,10 @@ pin and every clock gate's test enable.
   and the switch between the two clocks happens inside that time.
 - No chain is longer than 300 flops. Each scan flop stores the complement
   of its scan input, so a bit shifted through a chain of n flops is
-  inverted n times. The chain file gives n for every chain.
+  inverted n times. The chain file gives n for every chain, and its
+  ``cell_inverts`` says that each scan flop stores the complement of its
+  scan input; a chain's own ``inverts`` is true when the chain as a whole
+  inverts, which is when n is odd.
 - ``scan_in[c]`` is sampled at the group clock of the first flop of chain
   c, and ``scan_out[c]`` changes after the group clock of its last flop. The
   hand-off's chain file gives each chain's group, length and order.

@@ -118,3 +118,27 @@ area in um2, SRAMs excluded.
      - 19,890
      - 3,103
      - :doc:`slice_signoff`
+   * - C1
+     - 45820cc
+     - both
+     - CI in a fresh clone, passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`own_checks`
+   * - O1
+     - 45820cc
+     - both
+     - own checks, passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`own_checks`
