@@ -36,7 +36,7 @@ Each of the project's own checks was seen to fail on a damaged input:
      - two slices moved 6 um east, 100 flops moved into chain 0
      - longest chain 307 and a channel of 14.3 um, exit 1
 
-On the design (run O1, commit 45820cc layouts): the four-state reset
+On the design (run O1, on the layouts of runs R1 and P2): the four-state reset
 simulation passed with no unknown control output in 103 samples; the shift
 simulation of the routed slice passed on all 16 chains with 109,437 bits
 checked; the layout targets passed (SLVT 12.3% in the slice and 14.9% in
