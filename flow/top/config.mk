@@ -46,3 +46,6 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, routing and GDS
+include $(TOP_DIR)/backend.mk

@@ -1,4 +1,5 @@
-# Top level: floorplan, scan, power grid, early drop analysis, placement and its picture
+# Top level: floorplan, scan, power grid, early drop analysis, placement and its picture,
+# then clock tree, routing, GDS and the timing of both modes
 #
 # Each stage runs alone through its do- target, and only when the digest of its inputs
 # changes, so a touch redoes nothing. The synthesis results are marked old (-o), which keeps
@@ -24,13 +25,14 @@ SLICE_VIEWS ?= $(abspath $(BUILD))/slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/cwe_slice.lef
 SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/cwe_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/cwe_slice_fast.lib
+SLICE_GDS ?= $(abspath $(BUILD))/slice/results/asap7/cwe_slice/base/6_final.gds
 TOP_LIMITS := $(TOP_ROOT)/signoff/cwe_top.limits.toml
 
 ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
 	TOP_NETLIST_FILE=$(abspath $(TOP_NETLIST)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
 	TOP_SLICE_LEF=$(abspath $(SLICE_LEF)) TOP_SLICE_SLOW_LIB=$(abspath $(SLICE_SLOW_LIB)) \
-	TOP_SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB)) \
+	TOP_SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB)) TOP_SLICE_GDS=$(abspath $(SLICE_GDS)) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(FLOW_TOOLS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -135,3 +137,61 @@ $(TOP_REPORTS)/ir_early.rpt: $(TOP_STAMPS)/ir_early.inputs
 ir-early-top: $(TOP_REPORTS)/ir_early.rpt
 	@cat $<
 	@grep -q '^result: pass' $<
+
+# ------------------------------------------------------------ clock tree to GDS
+
+TOP_BACKEND = $(TOP_FLOW)/backend.mk $(TOP_FLOW)/reports.tcl $(TOP_FLOW)/clock_align.tcl
+$(TOP_RESULTS)/3_place.sdc: $(TOP_RESULTS)/3_place.odb ;
+
+# clock tree and repair against it
+$(eval $(call top_step,4_1_cts,3_place.odb 3_place.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_cts.tcl $(TOP_SDC)))
+$(TOP_RESULTS)/4_cts.sdc: $(TOP_RESULTS)/4_1_cts.odb ;
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb
+	$(ORFS_TOP) do-4_cts
+
+# routing, judged at global route before the detailed router starts
+$(eval $(call top_step,5_1_grt,4_cts.odb 4_cts.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_grt.tcl))
+$(TOP_RESULTS)/5_1_grt.sdc: $(TOP_RESULTS)/5_1_grt.odb ;
+$(eval $(call top_step,5_2_route,5_1_grt.odb 5_1_grt.sdc,$(TOP_BACKEND)))
+$(eval $(call top_step,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(TOP_BACKEND)))
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
+	$(ORFS_TOP) do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_route.odb ;
+
+# final database, DEF, netlist and parasitics, then the GDS with the slices'
+$(TOP_STAMPS)/6_final.inputs: FORCE | $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	@$(call top_digest,$(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc) $(TOP_COMMON) $(TOP_BACKEND),)
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/6_final.inputs
+	$(ORFS_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.odb ;
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(SLICE_GDS)
+	$(ORFS_TOP) do-gds
+
+# Timing of each mode at each corner, one corner a session, on the tree's
+# placement estimate and on the final parasitics
+$(TOP_STAMPS)/timing_4_cts.inputs: FORCE | $(TOP_RESULTS)/4_cts.odb
+	@$(call top_digest,$(TOP_RESULTS)/4_cts.odb $(TOP_COMMON) $(TOP_BACKEND) $(TOP_FLOW)/mode_timing.tcl $(TOP_SDC),)
+$(TOP_STAMPS)/timing_6_final.inputs: FORCE | $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
+	@$(call top_digest,$(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.spef) $(TOP_COMMON) $(TOP_BACKEND) \
+	  $(TOP_FLOW)/mode_timing.tcl $(TOP_SDC),)
+
+# $(call top_timing,STAGE,MODE,CORNER)
+define top_timing
+$(TOP_REPORTS)/$(1)_timing_$(2)_$(3).rpt: $(TOP_STAMPS)/timing_$(1).inputs
+	$$(ORFS_TOP) run RUN_SCRIPT=$(TOP_FLOW)/mode_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing_$(2)_$(3) \
+	  TIMING_STAGE=$(1) SIGNOFF_MODE=$(2) CORNERS=$(3)
+endef
+$(foreach stage,4_cts 6_final,$(foreach mode,func shift,$(foreach corner,slow fast, \
+	$(eval $(call top_timing,$(stage),$(mode),$(corner))))))
+top_timing_files = $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_REPORTS)/$(1)_timing_$(mode)_$(corner).rpt))
+
+.PHONY: cts-top route-top gds-top timing-cts-top timing-top top
+cts-top: $(TOP_RESULTS)/4_cts.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+gds-top: $(TOP_RESULTS)/6_final.gds
+timing-cts-top: $(call top_timing_files,4_cts)
+	@grep -H "setup WNS" $^
+timing-top: $(call top_timing_files,6_final)
+	@grep -H "setup WNS" $^
+top: gds-top timing-top

@@ -1,0 +1,30 @@
+# cwe_top settings from the clock tree on
+
+# Clock tree in LVT, balanced against the slices' insertion delay from their
+# views, then repair against it in POST_CTS_TCL at both corners. Leaves of
+# up to 40 registers within 60 um took the core registers' mean latency at SS
+# from 528 to 424 ps, and the setup miss before repair from 138 to 77 ps.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+	-max_skew 30 -max_slew 60 -sink_clustering_size 40 -sink_clustering_max_diameter 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 10
+export TOP_CTS_HOLD_MARGIN = 10
+export TOP_SLICE_VIEWS = $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
+
+# AXI-domain tree delayed to within 10 ps of the core tree's mean at SS, by
+# at most 12 buffers
+export TOP_AXI_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export TOP_AXI_DELAY_TOLERANCE = 10
+export TOP_AXI_DELAY_LIMIT = 12
+export TOP_SHIFT_TAP_BUFFER = BUFx4_ASAP7_75t_L
+
+# Routing: signals on M2 to M7. The flow's repair on the global routes is
+# replaced by POST_GLOBAL_ROUTE_TCL, because its repair_design ran for over
+# seven minutes without an end at this size. Hold is repaired to 5 ps there.
+export SKIP_INCREMENTAL_REPAIR = 1
+export HOLD_SLACK_MARGIN = 5
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt.tcl
+
+# the routed slices in the GDS; their SRAMs stay the kit's empty stubs
+export ADDITIONAL_GDS = $(TOP_SLICE_GDS)

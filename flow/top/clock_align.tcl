@@ -1,0 +1,110 @@
+# AXI-domain clock against the core clock
+
+# Mean midway arrival at the top's registers of one clock, at one corner
+proc align_register_mean {clock corner} {
+  set figures [top_register_clocks $corner]
+  if {![dict exists $figures $clock]} { error "clock align: no registers on $clock" }
+  return [lindex [dict get $figures $clock] 3]
+}
+
+# The tree builder balances the AXI-domain tree on its own, and at SS it came
+# out up to 120 ps ahead of the core tree, so that every path from an
+# AXI-domain register to a core register missed hold. We delay the AXI domain
+# at its clock gate's input, behind the mux so that shift sees the same delay,
+# one buffer at a time until its registers' mean is within the tolerance of
+# the core registers' mean. A tree that comes out late is only reported.
+proc align_axi_clock {cell corner tolerance limit} {
+  set gate [get_cells -filter "ref_name =~ ICG*" u_test_clocks.u_axi_gate*]
+  if {[llength $gate] != 1} { error "clock align: [llength $gate] AXI-domain clock gates, not one" }
+  set pin [get_pins [get_full_name $gate]/CLK]
+  set location [[[ord::get_db_block] findInst [get_full_name $gate]] getLocation]
+  set x [ord::dbu_to_microns [lindex $location 0]]
+  set y [ord::dbu_to_microns [lindex $location 1]]
+
+  set buffers {}
+  while {1} {
+    set gap [expr {[align_register_mean clk $corner] - [align_register_mean axi_clk $corner]}]
+    utl::info FLW 931 [format "clock align: %d buffers, AXI-domain registers %.1f ps ahead of the core registers at %s" \
+      [llength $buffers] $gap $corner]
+    if {$gap <= $tolerance} break
+    if {[llength $buffers] == $limit} {
+      utl::error FLW 932 [format "clock align: %.1f ps still to make up after %d buffers" $gap $limit]
+    }
+    lappend buffers [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+      -buffer_name clkbuf_axi_delay -net_name clknet_axi_delay]
+    estimate_parasitics -placement
+  }
+  if {$gap < -$tolerance} {
+    utl::warn FLW 933 [format "clock align: AXI-domain registers %.1f ps behind the core registers at %s" [expr {-$gap}] $corner]
+  }
+  if {[llength $buffers]} { set_dont_touch $buffers }
+  return [llength $buffers]
+}
+
+# The instance that drives an instance pin's net, and that driver's output
+proc align_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return {} }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [list [$other getInst] $other] }
+  }
+  return {}
+}
+
+# In shift the AXI domain runs on group clock 0, which the tree builder hangs
+# on a leaf of group 0's tree, and its registers then came 450 ps after the
+# core registers. We move the mux's group clock input onto a buffer of its
+# own at the group clock gate's output, the earliest point of that clock.
+proc align_shift_tap {cell} {
+  set block [ord::get_db_block]
+  set gate [get_cells -filter "ref_name =~ ICG*" u_test_clocks.g_group\[0\].*]
+  if {[llength $gate] != 1} { error "clock align: [llength $gate] clock gates for group 0, not one" }
+  set gate [$block findInst [get_full_name $gate]]
+  set axi_gate [$block findInst [get_full_name [get_cells -filter "ref_name =~ ICG*" u_test_clocks.u_axi_gate*]]]
+
+  # the mux, behind the AXI gate's delay buffers
+  set mux [lindex [align_driver [$axi_gate findITerm CLK]] 0]
+  while {$mux ne "" && [string match clkbuf* [$mux getName]]} {
+    set mux [lindex [align_driver [$mux findITerm A]] 0]
+  }
+  if {$mux eq ""} { error "clock align: no mux ahead of the AXI-domain clock gate" }
+
+  # its inputs that group clock 0 reaches through the tree's buffers; the
+  # mapped mux can take the clock on two of them
+  set taps {}
+  set leaves {}
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set driver [lindex [align_driver $iterm] 0]
+    set first $driver
+    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      set driver [lindex [align_driver [$driver findITerm A]] 0]
+    }
+    if {$driver eq $gate} {
+      lappend taps $iterm
+      if {$first ne $gate} { lappend leaves $first }
+    }
+  }
+  if {![llength $taps]} { error "clock align: group clock 0 reaches no input of [$mux getName]" }
+
+  set root [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach tap $taps {
+    $tap disconnect
+    $tap connect $root
+    lappend pins [get_pins [$mux getName]/[[$tap getMTerm] getName]]
+  }
+  foreach leaf [lsort -unique $leaves] {
+    set output [[$leaf findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $output
+    }
+  }
+  set location [$gate getLocation]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+    -buffer_name clkbuf_shift_tap -net_name clknet_shift_tap]
+  set_dont_touch $buffer
+  utl::info FLW 934 "clock align: [llength $taps] inputs of [$mux getName] moved to the output of [$gate getName]"
+}

@@ -1,0 +1,28 @@
+# Constraints against the built tree, the AXI-domain tree aligned, then repair
+# at both corners in func mode
+source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] clock_align.tcl]
+
+set ::clock_tree_built 1
+source $::env(TOP_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+top_report $::env(REPORTS_DIR)/4_cts_tree.rpt func
+
+# AXI-domain tree: group clock 0 taken at its gate for shift, then the
+# tree delayed to the core tree
+align_shift_tap $::env(TOP_SHIFT_TAP_BUFFER)
+align_axi_clock $::env(TOP_AXI_DELAY_BUFFER) slow $::env(TOP_AXI_DELAY_TOLERANCE) $::env(TOP_AXI_DELAY_LIMIT)
+detailed_placement
+estimate_parasitics -placement
+top_report $::env(REPORTS_DIR)/4_cts_aligned.rpt func
+
+# The kit's hold buffers are barred with the other weak cells. We free them
+# for hold repair alone, where they pad with less area than BUFx2.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(TOP_CTS_HOLD_MARGIN) -verbose
+set_dont_use [get_lib_cells */HB*]
+detailed_placement
+check_placement
+estimate_parasitics -placement
+top_report $::env(REPORTS_DIR)/4_cts_timing.rpt func
