@@ -1,4 +1,4 @@
-include = "signoff/cwe_top.limits.toml"
+include = ["signoff/cwe_top.limits.toml", "signoff/cwe_top.bumps.toml"]
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
@@ -40,3 +40,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# functional peak: every slice busy back to back, half the recon bits toggling
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
