@@ -1,5 +1,6 @@
 include = ["signoff/cwe_top.limits.toml", "signoff/cwe_top.bumps.toml"]
 design = "design.json"
+patience = 2
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
