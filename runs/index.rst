@@ -142,3 +142,15 @@ area in um2, SRAMs excluded.
      - n/a
      - n/a
      - :doc:`own_checks`
+   * - T1
+     - f8be6a5
+     - top
+     - routed, GDS
+     - -44.9
+     - -280
+     - -70.1 (FF)
+     - 0 (derated overflow 12,359)
+     - 0
+     - 60,119
+     - 8,697
+     - :doc:`top_route`
