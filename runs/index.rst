@@ -149,7 +149,7 @@ area in um2, SRAMs excluded.
      - -44.9
      - -280
      - -70.1 (FF)
-     - 0 (derated overflow 12,359)
+     - 12,359 tracks over derated capacity
      - 0
      - 60,119
      - 8,697
