@@ -48,3 +48,13 @@ mode = "func"
 workload = "test=workload"
 from_ns = "busy_from_ns"
 to_ns = "busy_to_ns"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]", "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "reserved bits of the result, zero by the interface's Result table"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the register port decodes aligned 32-bit words, so the byte offset within a word is not used"
