@@ -37,10 +37,10 @@ gds = "build/slice/results/asap7/cwe_slice/base/6_final.gds"
 lib = { slow = "build/slice/views/cwe_slice_slow.lib", typical = "build/slice/views/cwe_slice_typ.lib", fast = "build/slice/views/cwe_slice_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; at the top their enables hang on the internal scan enable, a register, so their SE pins are held as well as the port"
 
 # functional peak: every slice busy back to back, half the recon bits toggling
 [power]
