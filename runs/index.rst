@@ -154,3 +154,15 @@ area in um2, SRAMs excluded.
      - 60,119
      - 8,697
      - :doc:`top_route`
+   * - T2
+     - 5966439
+     - top
+     - sign-off, stopped early
+     - -25.4
+     - -162.7
+     - -68.5 (FF)
+     - n/a
+     - not reached
+     - 60,119
+     - 8,697
+     - :doc:`top_signoff`
