@@ -22,7 +22,11 @@ then.
                        -68.5 ps (855 endpoints); setup shift SS -52.4 ps;
                        hold shift SS -141 ps (1,315 endpoints)
 
-The top's drop passed its 1.9% limit with the committed bumps, and the
+The top's drop passed its 1.9% limit with the committed bumps: 1.06% on
+VDD and 1.29% on VSS over the workload's busy window. Each slice counted
+with the 11.28 mW of its own whole-run figure (run R1) rather than the 12.2
+mW of its busy window (run R2), so the drop is somewhat low; the slice's
+own run must be repeated with the busy window before the top's. The
 gate-level runs of the routed top all passed.
 
 Causes and the fixes that followed:
