@@ -3,13 +3,15 @@ Top sign-off, first run
 
 Run T2 is the first whole sign-off run of the top, at commit 5966439 on the
 layout of run T1 (``signoff run signoff/cwe_top.toml -j 8``). It was stopped
-before its last checks to land the work; the checks below had reported by
-then.
+after 64 minutes to land the work, so drc, clocks, sdc, constrained,
+exceptions, levels, goals and record did not report; the checks below had
+reported by then.
 
 ::
 
     PASS  placement, size, design, bench, coverage, grid, macros, lvs,
-          crossings, power, routing, ir, gatesim, parasitics, corners
+          crossings, power, routing, ir, gatesim, parasitics, corners,
+          mutants
     FAIL  structure    res_data[63:52] constant, s_axi_araddr[1:0] and
                        s_axi_awaddr[1:0] unread
     FAIL  equiv        7737 of 7767 registers' next states differ
