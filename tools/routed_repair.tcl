@@ -1,0 +1,15 @@
+# laypnr's repair of routed timing, ahead of the fill cells: setup, hold and the libraries'
+# limits on extracted wires, each round routed and extracted again and undone if it loses
+
+source [file join $::env(TOP_FLOW_DIR) reports.tcl]
+set ::clock_tree_built 1
+source $::env(TOP_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+
+set extraction [list -ext_model_file $::env(RCX_RULES)]
+unset_dont_use [get_lib_cells */HB*]
+repair_routed_timing -rounds 4 -setup_margin 5 -hold_margin 3 -extract_args $extraction
+set_dont_use [get_lib_cells */HB*]
+
+extract_parasitics {*}$extraction
+top_report $::env(REPORTS_DIR)/5_3_routed_repair.rpt func
