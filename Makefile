@@ -211,3 +211,5 @@ picture-slice: $(SLICE_PICTURE)
 # other levels
 -include flow/top/top.mk
 include flow/ci.mk
+include flow/common/shift_power.mk
+include flow/top/flat.mk

@@ -74,3 +74,28 @@ ci-slice: check-floorplan place-checks-slice equivalence-slice
 ci-early: $(SRAM_POWER_VIEW) $(SLICE_RESULTS)/3_place.odb $(SYNTH_DIR)/cwe_top.v
 	$(SIGNOFF) run signoff/cwe_slice.toml --early $(SLICE_PLACED_DEF) -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_slice.early
 	$(SIGNOFF) run signoff/cwe_top.toml --early $(SYNTH_DIR)/cwe_top.v -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_top.early
+
+# ------------------------------------------------------------- sign-off
+
+# Both levels built from the RTL, the whole sign-off of each level and mode, one run at a time,
+# and the project's own checks. Every run and check goes ahead when another fails, and the
+# target fails at the end if any did. A run whose misses are all in signoff/pending passes here
+# as SIGNOFF OPEN; its report says so.
+SIGNOFF_CONFIGS := cwe_slice cwe_slice-shift cwe_top cwe_top-shift
+SIGNOFF_CHECKS := reset-x shift-sim-slice shift-sim-top target-checks flat-timing \
+	shift-power-slice shift-power-top
+
+.PHONY: signoff layouts
+layouts: $(SRAM_POWER_VIEW) gds-slice views-slice timing-slice gds-top
+
+signoff: layouts
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		echo "sign-off of $$config, report in $(BUILD)/signoff/$$config"; \
+		$(SIGNOFF) run signoff/$$config.toml -j $(NUM_CORES) || failed="$$failed $$config"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every run and check passed or is open with its misses listed"
