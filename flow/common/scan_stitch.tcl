@@ -143,3 +143,167 @@ proc scan_write_chains {path records} {
     puts $out "\}"
     close $out
 }
+
+# The cell that drives a flop's clock pin
+proc scan_clock_leaf {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return [$net getName]
+}
+
+# Links of a chain whose two flops hang on one clock leaf
+proc scan_shared_links {block cells} {
+    set shared 0
+    set previous ""
+    foreach cell $cells {
+        set leaf [scan_clock_leaf [$block findInst $cell]]
+        if {$leaf eq $previous} { incr shared }
+        set previous $leaf
+    }
+    return $shared
+}
+
+# The first cell above a leaf of the clock tree whose name matches the pattern, found
+# through the tree's buffers and gates; the port's name where none does
+proc scan_clock_root {block leaf pattern} {
+    set inst [$block findInst $leaf]
+    for {set step 0} {$inst ne "NULL" && $step < 64} {incr step} {
+        if {[string match $pattern [$inst getName]]} { return [$inst getName] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+        set inst NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+        }
+        if {$inst eq "NULL"} { return [[lindex [$net getBTerms] 0] getName] }
+    }
+    return ""
+}
+
+# Once the tree is built, each chain takes its flops leaf by leaf, the leaves in the order in
+# which the chain first met them. A link between two flops of one leaf shares the whole clock
+# path, so on-chip variation leaves it no hold to pad. The set of flops stays, so each chain
+# keeps its ports and its group. Where late_root is given (a pattern of the names of clock
+# roots, found up the tree by root_pattern), the leaves under other roots come first and the
+# chain ends under such a root, on a flop not matched by keep_off_end. At the top that puts
+# the AXI-domain flops, whose clock comes later than the core's in shift, ahead of the core
+# flops, so that no link and no scan output takes the later clock against the earlier one.
+# Otherwise the last flop stays, which keeps the chain's end.
+proc scan_order_by_leaf {chain_file {root_pattern ""} {late_root ""} {keep_off_end ""}} {
+    set block [ord::get_db_block]
+    set channel [open $chain_file]
+    set chains [dict get [chain_json [read $channel]] chains]
+    close $channel
+
+    set records {}
+    set before 0
+    set after 0
+    set links 0
+    set crossings 0
+    foreach chain $chains {
+        set cells [dict get $chain cells]
+        incr before [scan_shared_links $block $cells]
+        incr links [expr {[llength $cells] - 1}]
+
+        set last [lindex $cells end]
+        set members {}
+        foreach cell [lrange $cells 0 end-1] {
+            dict lappend members [scan_clock_leaf [$block findInst $cell]] $cell
+        }
+        set early {}
+        set late {}
+        foreach leaf [dict keys $members] {
+            set root [scan_clock_root $block $leaf $root_pattern]
+            if {$late_root eq "" || [string match $late_root $root]} {
+                lappend late {*}[dict get $members $leaf]
+            } else {
+                lappend early {*}[dict get $members $leaf]
+            }
+        }
+        set last_root [scan_clock_root $block [scan_clock_leaf [$block findInst $last]] $root_pattern]
+        if {$late_root eq "" || [string match $late_root $last_root]} {
+            lappend late $last
+        } else {
+            lappend early $last
+            for {set i [expr {[llength $late] - 1}]} {$i >= 0} {incr i -1} {
+                set cell [lindex $late $i]
+                if {$keep_off_end eq "" || ![string match $keep_off_end $cell]} {
+                    set late [concat [lreplace $late $i $i] [list $cell]]
+                    break
+                }
+            }
+        }
+        set ordered [concat $early $late]
+        if {[llength $early] && [llength $late]} { incr crossings }
+
+        # each scan input to the output net of the flop before it, the first to the net that
+        # fed the old first flop, behind the port's buffer
+        set head [[[$block findInst [lindex $cells 0]] findITerm SI] getNet]
+        set previous ""
+        foreach cell $ordered {
+            set scan_input [[$block findInst $cell] findITerm SI]
+            if {$previous eq ""} {
+                if {$cell ne [lindex $cells 0]} { $scan_input disconnect; $scan_input connect $head }
+            } else {
+                $scan_input disconnect
+                $scan_input connect [[[$block findInst $previous] findITerm QN] getNet]
+            }
+            set previous $cell
+        }
+        # a new last flop takes over the scan output, behind the port's buffers
+        if {[lindex $ordered end] ne $last} {
+            set old [[[$block findInst $last] findITerm QN] getNet]
+            set new [[[$block findInst [lindex $ordered end]] findITerm QN] getNet]
+            set port [$block findBTerm [dict get $chain scan_out]]
+            set input ""
+            set net [$port getNet]
+            for {set step 0} {$net ne $old && $step < 16} {incr step} {
+                set driver NULL
+                foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+                if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                    error "scan_order_by_leaf: [dict get $chain scan_out] is not fed from $last through buffers"
+                }
+                set input [$driver findITerm A]
+                set net [$input getNet]
+            }
+            if {$net ne $old} { error "scan_order_by_leaf: [dict get $chain scan_out] is not fed from $last" }
+            if {$input eq ""} {
+                $port disconnect
+                $port connect $new
+            } else {
+                $input disconnect
+                $input connect $new
+            }
+        }
+        incr after [scan_shared_links $block $ordered]
+        lappend records [list [dict get $chain index] [dict get $chain scan_in] [dict get $chain scan_out] $ordered]
+    }
+    # buffers that drove only a scan input before
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            set net [$output getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]]} continue
+            set loads 0
+            foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+            if {$loads} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set again 1
+        }
+    }
+
+    scan_write_chains $chain_file $records
+    utl::info FLW 903 "scan_order_by_leaf: links on one clock leaf $before to $after of $links,\
+ $crossings chains cross clock roots once, $removed idle buffers removed"
+}

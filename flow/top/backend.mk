@@ -4,8 +4,12 @@
 # views, then repair against it in POST_CTS_TCL at both corners. Leaves of
 # up to 40 registers within 60 um took the core registers' mean latency at SS
 # from 528 to 424 ps, and the setup miss before repair from 138 to 77 ps.
+#
+# Without a buffer distance, one leaf buffer of group clock 0 drove four branches over 470 um
+# of M6 and M7, 107 ps of wire at FF, and the active register set behind it came 100 ps late.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-	-max_skew 30 -max_slew 60 -sink_clustering_size 40 -sink_clustering_max_diameter 60
+	-max_skew 30 -max_slew 60 -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
+	-distance_between_buffers 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
@@ -17,14 +21,19 @@ export TOP_SLICE_VIEWS = $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
 export TOP_AXI_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export TOP_AXI_DELAY_TOLERANCE = 10
 export TOP_AXI_DELAY_LIMIT = 12
-export TOP_SHIFT_TAP_BUFFER = BUFx4_ASAP7_75t_L
+export TOP_SHIFT_TAP_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Routing: signals on M2 to M7. The flow's repair on the global routes is
 # replaced by POST_GLOBAL_ROUTE_TCL, because its repair_design ran for over
-# seven minutes without an end at this size. Hold is repaired to 5 ps there.
+# seven minutes without an end at this size. Hold is repaired to 5 ps there,
+# with the registers and the clock tree held in place. The router's own
+# repair of routed timing, where the tools provide one, runs ahead of the
+# fill cells.
 export SKIP_INCREMENTAL_REPAIR = 1
 export HOLD_SLACK_MARGIN = 5
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt.tcl
+export TOP_GRT_REPAIR_ARGS = $(ROUTER_REPAIR_ARGS)
+export PRE_FILLCELL_TCL = $(ROUTER_ROUTED_REPAIR)
 
 # the routed slices in the GDS; their SRAMs stay the kit's empty stubs
 export ADDITIONAL_GDS = $(TOP_SLICE_GDS)

@@ -9,15 +9,35 @@ proc align_register_mean {clock corner} {
 
 # The tree builder balances the AXI-domain tree on its own, and at SS it came
 # out up to 120 ps ahead of the core tree, so that every path from an
-# AXI-domain register to a core register missed hold. We delay the AXI domain
-# at its clock gate's input, behind the mux so that shift sees the same delay,
-# one buffer at a time until its registers' mean is within the tolerance of
-# the core registers' mean. A tree that comes out late is only reported.
+# AXI-domain register to a core register missed hold. We delay axi_clk at the
+# mux's inputs, one buffer at a time until the AXI-domain registers' mean is
+# within the tolerance of the core registers' mean. Shift takes the mux's other
+# inputs, which come later already, and does not see these buffers. A tree that
+# comes out late is only reported.
 proc align_axi_clock {cell corner tolerance limit} {
-  set gate [get_cells -filter "ref_name =~ ICG*" u_test_clocks.u_axi_gate*]
-  if {[llength $gate] != 1} { error "clock align: [llength $gate] AXI-domain clock gates, not one" }
-  set pin [get_pins [get_full_name $gate]/CLK]
-  set location [[[ord::get_db_block] findInst [get_full_name $gate]] getLocation]
+  set block [ord::get_db_block]
+  lassign [align_mux] mux taps others
+
+  # The tree may reach the mux's axi_clk inputs from two leaves. They take the first one's net,
+  # and a leaf left without a load goes.
+  set net [[lindex $others 0] getNet]
+  foreach iterm [lrange $others 1 end] {
+    set old [$iterm getNet]
+    if {$old eq $net} continue
+    $iterm disconnect
+    $iterm connect $net
+    set loads 0
+    foreach other [$old getITerms] { if {[$other isInputSignal]} { incr loads } }
+    if {!$loads && ![llength [$old getBTerms]]} {
+      set leaf [lindex [align_driver [lindex [$old getITerms] 0]] 0]
+      if {$leaf ne "" && [string match clkbuf* [$leaf getName]]} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  set pins [lmap iterm $others { get_pins [$mux getName]/[[$iterm getMTerm] getName] }]
+  set location [$mux getLocation]
   set x [ord::dbu_to_microns [lindex $location 0]]
   set y [ord::dbu_to_microns [lindex $location 1]]
 
@@ -30,7 +50,7 @@ proc align_axi_clock {cell corner tolerance limit} {
     if {[llength $buffers] == $limit} {
       utl::error FLW 932 [format "clock align: %.1f ps still to make up after %d buffers" $gap $limit]
     }
-    lappend buffers [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+    lappend buffers [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
       -buffer_name clkbuf_axi_delay -net_name clknet_axi_delay]
     estimate_parasitics -placement
   }
@@ -55,35 +75,62 @@ proc align_driver {iterm} {
 # on a leaf of group 0's tree, and its registers then came 450 ps after the
 # core registers. We move the mux's group clock input onto a buffer of its
 # own at the group clock gate's output, the earliest point of that clock.
-proc align_shift_tap {cell} {
+# Whether an instance pin hangs on a port through buffers only
+proc align_from_port {iterm port} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
+    set driver [lindex [align_driver $iterm] 0]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set iterm [$driver findITerm A]
+  }
+}
+
+# The AXI-domain clock mux, and its inputs that group clock 0 reaches through
+# buffers (the mapped mux can take a clock on two) and the others: {mux taps others}
+proc align_mux {} {
   set block [ord::get_db_block]
   set gate [get_cells -filter "ref_name =~ ICG*" u_test_clocks.g_group\[0\].*]
   if {[llength $gate] != 1} { error "clock align: [llength $gate] clock gates for group 0, not one" }
   set gate [$block findInst [get_full_name $gate]]
   set axi_gate [$block findInst [get_full_name [get_cells -filter "ref_name =~ ICG*" u_test_clocks.u_axi_gate*]]]
 
-  # the mux, behind the AXI gate's delay buffers
   set mux [lindex [align_driver [$axi_gate findITerm CLK]] 0]
   while {$mux ne "" && [string match clkbuf* [$mux getName]]} {
     set mux [lindex [align_driver [$mux findITerm A]] 0]
   }
   if {$mux eq ""} { error "clock align: no mux ahead of the AXI-domain clock gate" }
 
-  # its inputs that group clock 0 reaches through the tree's buffers; the
-  # mapped mux can take the clock on two of them
   set taps {}
-  set leaves {}
+  set others {}
   foreach iterm [$mux getITerms] {
     if {![$iterm isInputSignal]} continue
     set driver [lindex [align_driver $iterm] 0]
-    set first $driver
     while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
       set driver [lindex [align_driver [$driver findITerm A]] 0]
     }
     if {$driver eq $gate} {
       lappend taps $iterm
-      if {$first ne $gate} { lappend leaves $first }
+    } elseif {[align_from_port $iterm axi_clk]} {
+      lappend others $iterm
     }
+  }
+  if {![llength $others]} { error "clock align: axi_clk reaches no input of [$mux getName]" }
+  return [list $mux $taps $others]
+}
+
+proc align_shift_tap {cell} {
+  set block [ord::get_db_block]
+  set gate [get_cells -filter "ref_name =~ ICG*" u_test_clocks.g_group\[0\].*]
+  set gate [$block findInst [get_full_name $gate]]
+  lassign [align_mux] mux taps others
+
+  # buffers of group 0's tree that fed only the mux
+  set leaves {}
+  foreach iterm $taps {
+    set first [lindex [align_driver $iterm] 0]
+    if {$first ne $gate} { lappend leaves $first }
   }
   if {![llength $taps]} { error "clock align: group clock 0 reaches no input of [$mux getName]" }
 

@@ -17,6 +17,12 @@ detailed_placement
 estimate_parasitics -placement
 top_report $::env(REPORTS_DIR)/4_cts_aligned.rpt func
 
+# chains leaf by leaf, checked through any buffer
+source $::env(TOP_FLOW_DIR)/chains.tcl
+source $::env(TOP_FLOW_DIR)/../common/scan_stitch.tcl
+scan_order_by_leaf $::env(SCAN_CHAIN_FILE) u_test_clocks.* u_test_clocks.g_group* u_reset_pipe.*
+check_chains $::env(SCAN_CHAIN_FILE)
+
 # The kit's hold buffers are barred with the other weak cells. We free them
 # for hold repair alone, where they pad with less area than BUFx2.
 unset_dont_use [get_lib_cells */HB*]

@@ -3,3 +3,8 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 1.0e-2
 set_layer_rc -layer M9 -resistance 1.0e-2
+
+# Clock wires at M5's values. The kit's clock figure has 2.7 times M5's resistance and 0.84 times
+# its capacitance, and the top's clock nets came out a third heavier on the global routes than
+# that estimate.
+set_wire_rc -clock -layer M5

@@ -154,7 +154,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb
 $(eval $(call top_step,5_1_grt,4_cts.odb 4_cts.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_grt.tcl))
 $(TOP_RESULTS)/5_1_grt.sdc: $(TOP_RESULTS)/5_1_grt.odb ;
 $(eval $(call top_step,5_2_route,5_1_grt.odb 5_1_grt.sdc,$(TOP_BACKEND)))
-$(eval $(call top_step,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(TOP_BACKEND)))
+$(eval $(call top_step,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(TOP_BACKEND) $(ROUTER_ROUTED_REPAIR)))
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(ORFS_TOP) do-5_route do-5_route.sdc
 $(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_route.odb ;
