@@ -19,6 +19,17 @@ proc clock_driver {pin} {
   }
 }
 
+# The test clock cell above a clock pin, through buffers and the design's own clock gates
+proc clock_root {pin} {
+  for {set step 0} {$step < 32} {incr step} {
+    set cell [clock_driver $pin]
+    if {$cell eq "" || [string match u_test_clocks.* [get_full_name $cell]]} { break }
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {$pin eq ""} { break }
+  }
+  return [expr {$cell eq "" ? "" : [get_full_name $cell]}]
+}
+
 # The value at a register's output pin for a given stored value; most ASAP7 flops have QN only
 proc register_output {register value} {
   set pin [get_pins -of_objects $register -filter "direction == output"]
@@ -63,6 +74,10 @@ if {$mode eq "func"} {
   # Group clock 3, 3 ns after group 0
   create_generated_clock -name shift_clk3 -source [get_ports clk] -edges {7 8 15} \
     [get_pins [get_full_name [lindex $group_gates 3]]/GCLK]
+  # AXI-domain clock: group clock 0 through the mux and the AXI gate. It comes later than the
+  # core registers' in shift, and the AXI ports count from its own registers.
+  create_generated_clock -name shift_clk_axi -source [get_pins [get_full_name [lindex $group_gates 0]]/GCLK] \
+    -divide_by 1 [get_pins [get_full_name $axi_gate]/GCLK]
 }
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -90,12 +105,16 @@ if {$mode eq "func"} {
   # Every clock gate stays shut for four clk cycles after the internal scan enable changes, which
   # the assertion in cwe_test_clocks checks, so its copies have four cycles to reach the registers,
   # clock gates and slices. The ports that it gates keep one cycle: the outside samples them.
-  set scan_enable_loads [concat [all_registers] [get_cells -filter "ref_name =~ ICG*" *] [get_cells u_slice*]]
+  # The slices are named by their scan-enable pins, which hold in the flat netlist too.
+  set scan_enable_loads [concat [all_registers] [get_cells -filter "ref_name =~ ICG*" *]]
   set_multicycle_path 4 -setup -start -from $scan_enable -to $scan_enable_loads
   set_multicycle_path 3 -hold -start -from $scan_enable -to $scan_enable_loads
+  set_multicycle_path 4 -setup -start -from $scan_enable -through [get_pins u_slice*/scan_en]
+  set_multicycle_path 3 -hold -start -from $scan_enable -through [get_pins u_slice*/scan_en]
 } else {
-  # The internal scan enable is held at 1 throughout shift.
+  # The internal scan enable and the sequencer's mode register are held at 1 throughout shift.
   foreach register $scan_enable { set_case_analysis {*}[register_output $register 1] }
+  set_case_analysis {*}[register_output [get_cells u_test_clocks.shift_mode*] 1]
   # The AXI-domain clock mux selects group clock 0 in shift.
   set_case_analysis {*}[register_output $clock_select 1]
   # axi_clk is not used in shift; it is held low so that its mux input carries nothing
@@ -109,37 +128,38 @@ set_load 5.0 [all_outputs]
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-# the AXI-domain flops run on group clock 0 in shift
 if {$mode eq "func"} {
   set registers [at_mean_arrival axi_clk]
 } else {
-  set registers [at_mean_arrival shift_clk0]
+  set registers [at_mean_arrival shift_clk_axi]
 }
 
-# In shift the functional ports have no budget of their own and take the 500 ps of the others
+# The ports keep their functional budgets in shift. There the core registers run on group clock 0,
+# and the ports count from them; clk itself reaches only the sequencer then.
 if {$mode eq "func"} {
-  lassign {400 500 450} pred_budget result_budget recon_budget
+  set ports $core
 } else {
-  lassign {500 500 500} pred_budget result_budget recon_budget
+  set ports [at_mean_arrival shift_clk0]
 }
+lassign {400 500 450} pred_budget result_budget recon_budget
 
 # Prediction ports, north edge
-set_input_delay {*}$core -max $pred_budget [get_ports {pred*_valid pred*_data*}]
-set_input_delay {*}$core -min 0 [get_ports {pred*_valid pred*_data*}]
-set_output_delay {*}$core -max $pred_budget [get_ports pred*_ready]
-set_output_delay {*}$core -min 0 [get_ports pred*_ready]
+set_input_delay {*}$ports -max $pred_budget [get_ports {pred*_valid pred*_data*}]
+set_input_delay {*}$ports -min 0 [get_ports {pred*_valid pred*_data*}]
+set_output_delay {*}$ports -max $pred_budget [get_ports pred*_ready]
+set_output_delay {*}$ports -min 0 [get_ports pred*_ready]
 
 # Result port, south edge
-set_input_delay {*}$core -max $result_budget [get_ports res_ready]
-set_input_delay {*}$core -min 0 [get_ports res_ready]
-set_output_delay {*}$core -max $result_budget [get_ports {res_valid res_data*}]
-set_output_delay {*}$core -min 0 [get_ports {res_valid res_data*}]
+set_input_delay {*}$ports -max $result_budget [get_ports res_ready]
+set_input_delay {*}$ports -min 0 [get_ports res_ready]
+set_output_delay {*}$ports -max $result_budget [get_ports {res_valid res_data*}]
+set_output_delay {*}$ports -min 0 [get_ports {res_valid res_data*}]
 
 # Pass-through bus, west to east
-set_input_delay {*}$core -max $recon_budget [get_ports recon_in*]
-set_input_delay {*}$core -min 0 [get_ports recon_in*]
-set_output_delay {*}$core -max $recon_budget [get_ports recon_out*]
-set_output_delay {*}$core -min 0 [get_ports recon_out*]
+set_input_delay {*}$ports -max $recon_budget [get_ports recon_in*]
+set_input_delay {*}$ports -min 0 [get_ports recon_in*]
+set_output_delay {*}$ports -max $recon_budget [get_ports recon_out*]
+set_output_delay {*}$ports -min 0 [get_ports recon_out*]
 
 # AXI4-Lite slave
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]
@@ -155,27 +175,18 @@ set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en}]
 set_input_delay {*}$registers -max 1100 [get_ports axi_rst_n]
 set_input_delay {*}$registers -min 0 [get_ports axi_rst_n]
 
-# Chains: on clk in functional mode; in shift on the group clock of the slice that each one
-# joins, and the top's own chains on group clock 0
-foreach port [get_ports {scan_in* scan_out*}] {
-  set clock $core
+# Chains, as the other ports. A chain of the top that begins in the AXI domain takes its scan
+# input from those registers' clock in shift, which comes later there than the core's.
+foreach port [get_ports scan_in*] {
+  set clock $ports
   if {$mode eq "shift"} {
-    if {[get_property $port direction] eq "input"} {
-      set cells [get_fanout -from $port -flat -only_cells -levels 10]
-    } else {
-      set cells [get_fanin -to $port -flat -only_cells -levels 10]
+    foreach cell [get_fanout -from $port -flat -only_cells -levels 16] {
+      set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+      if {$clock_pin ne "" && [clock_root $clock_pin] eq [get_full_name $axi_gate]} { set clock $registers }
     }
-    set group 0
-    foreach cell $cells {
-      if {[regexp {^u_slice(\d+)$} [get_full_name $cell] -> slice]} { set group [expr {$slice / 2}] }
-    }
-    set clock [at_mean_arrival shift_clk$group]
   }
-  if {[get_property $port direction] eq "input"} {
-    set_input_delay {*}$clock -max 500 $port
-    set_input_delay {*}$clock -min 0 $port
-  } else {
-    set_output_delay {*}$clock -max 500 $port
-    set_output_delay {*}$clock -min 0 $port
-  }
+  set_input_delay {*}$clock -max 500 $port
+  set_input_delay {*}$clock -min 0 $port
 }
+set_output_delay {*}$ports -max 500 [get_ports scan_out*]
+set_output_delay {*}$ports -min 0 [get_ports scan_out*]
