@@ -166,3 +166,15 @@ area in um2, SRAMs excluded.
      - 60,119
      - 8,697
      - :doc:`top_signoff`
+   * - R3
+     - f3709cc
+     - slice
+     - sign-off, SIGNOFF PASS, recorded
+     - +35.8
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 19,890
+     - 3,103
+     - :doc:`slice_signoff`

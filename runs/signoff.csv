@@ -13,7 +13,7 @@ cwe_slice,exceptions,2
 cwe_slice,hold_slack_ns,0.007734
 cwe_slice,multicycles,7
 cwe_slice,period_ns,1
-cwe_slice,power_mw,11.2757
+cwe_slice,power_mw,12.2465
 cwe_slice,setup_slack_ns,0.035848
 cwe_slice,synth_cells,17344
 cwe_slice,timed_endpoints,21116

@@ -51,8 +51,13 @@ chains had loaded. Commit d9b6e0a makes the assertion rest at that edge.
 
 Run R2 (commit 45820cc, ``--only lock,power,ir``) counts power only over the
 workload's busy window, 257 to 3,142 ns, as the functional peak asks: 12.2
-mW a slice and a drop of 0.377%, against the slice's 0.5%. The record in
-``runs/signoff.csv`` still holds R1's whole-run power figure.
+mW a slice and a drop of 0.377%, against the slice's 0.5%.
+
+Run R3 (commit f3709cc, ``signoff run signoff/cwe_slice.toml -j 6 --record``,
+19 min 38 s) repeats the whole run on the same layout and RTL with that
+window and gives SIGNOFF PASS again, with 27 checks passed and the same
+timing figures. ``runs/signoff.csv`` now holds its figures, among them
+12.2465 mW of power.
 
 The SRAM clocks were first built to arrive after the registers, as the plan
 then said. With them 40 ps later, 401 of the 438 SRAM inputs had under 10 ps
