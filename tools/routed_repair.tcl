@@ -11,5 +11,10 @@ unset_dont_use [get_lib_cells */HB*]
 repair_routed_timing -rounds 4 -setup_margin 5 -hold_margin 3 -extract_args $extraction
 set_dont_use [get_lib_cells */HB*]
 
+# The rounds above are judged by slack and left 76 pins over the libraries' slew and load limits
+# on run T5, hold buffers among the drivers. These rounds take any gain, limits included.
+repair_routed_timing -rounds 2 -skip_hold -all_gains -setup_margin 5 \
+  -design_args {-slew_margin 10 -cap_margin 10} -extract_args $extraction
+
 extract_parasitics {*}$extraction
 top_report $::env(REPORTS_DIR)/5_3_routed_repair.rpt func
