@@ -200,9 +200,9 @@ check-floorplan: $(SLICE_RESULTS)/3_place.odb
 
 # picture of the routed slice, for the README
 SLICE_PICTURE := $(SLICE_WORK)/cwe_slice_routed.png
-$(SLICE_PICTURE): $(SLICE_RESULTS)/6_final.def $(SLICE_FLOW)/picture.tcl
+$(SLICE_PICTURE): $(SLICE_RESULTS)/6_final.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=500 \
-		openroad -exit -no_splash $(SLICE_FLOW)/picture.tcl > $(SLICE_WORK)/picture.log 2>&1
+		openroad -exit -no_splash flow/common/picture.tcl > $(SLICE_WORK)/picture.log 2>&1
 
 .PHONY: picture-slice
 picture-slice: $(SLICE_PICTURE)

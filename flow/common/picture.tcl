@@ -1,4 +1,4 @@
-# Picture of the routed slice, without the supply grid
+# Picture of a routed layout, without the supply grid
 
 foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
 read_def $::env(PICTURE_DEF)

@@ -254,29 +254,25 @@ proc scan_order_by_leaf {chain_file {root_pattern ""} {late_root ""} {keep_off_e
             }
             set previous $cell
         }
-        # a new last flop takes over the scan output, behind the port's buffers
+        # A new last flop takes over the scan output at the port's own buffer, which drives the
+        # port alone. Nothing nearer the old last flop moves, since a buffer there may also feed
+        # the flop's functional loads.
         if {[lindex $ordered end] ne $last} {
-            set old [[[$block findInst $last] findITerm QN] getNet]
             set new [[[$block findInst [lindex $ordered end]] findITerm QN] getNet]
             set port [$block findBTerm [dict get $chain scan_out]]
-            set input ""
             set net [$port getNet]
-            for {set step 0} {$net ne $old && $step < 16} {incr step} {
-                set driver NULL
-                foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-                if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-                    error "scan_order_by_leaf: [dict get $chain scan_out] is not fed from $last through buffers"
-                }
-                set input [$driver findITerm A]
-                set net [$input getNet]
+            set driver NULL
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
             }
-            if {$net ne $old} { error "scan_order_by_leaf: [dict get $chain scan_out] is not fed from $last" }
-            if {$input eq ""} {
-                $port disconnect
-                $port connect $new
-            } else {
+            if {$driver ne "NULL" && $loads == 0 && [regexp {^BUF} [[$driver getMaster] getName]]} {
+                set input [$driver findITerm A]
                 $input disconnect
                 $input connect $new
+            } else {
+                $port disconnect
+                $port connect $new
             }
         }
         incr after [scan_shared_links $block $ordered]

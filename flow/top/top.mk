@@ -151,7 +151,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb
 	$(ORFS_TOP) do-4_cts
 
 # routing, judged at global route before the detailed router starts
-$(eval $(call top_step,5_1_grt,4_cts.odb 4_cts.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_grt.tcl))
+$(eval $(call top_step,5_1_grt,4_cts.odb 4_cts.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_grt.tcl $(ROUTER_GRT_SETUP)))
 $(TOP_RESULTS)/5_1_grt.sdc: $(TOP_RESULTS)/5_1_grt.odb ;
 $(eval $(call top_step,5_2_route,5_1_grt.odb 5_1_grt.sdc,$(TOP_BACKEND)))
 $(eval $(call top_step,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(TOP_BACKEND) $(ROUTER_ROUTED_REPAIR)))
@@ -195,3 +195,14 @@ timing-cts-top: $(call top_timing_files,4_cts)
 timing-top: $(call top_timing_files,6_final)
 	@grep -H "setup WNS" $^
 top: gds-top timing-top
+
+# picture of the routed top, for the README
+$(TOP_WORK)/cwe_top_routed.png: $(TOP_RESULTS)/6_final.def $(TOP_ROOT)/flow/common/picture.tcl $(SLICE_LEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_KIT_LEFS) $(abspath $(SLICE_LEF))" PICTURE_DEF=$< \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=900 $(OPENROAD) -exit -no_splash $(TOP_ROOT)/flow/common/picture.tcl \
+	  > $(TOP_WORK)/picture_routed.log 2>&1
+	@test -s $@
+
+.PHONY: picture-top-routed
+picture-top-routed: $(TOP_WORK)/cwe_top_routed.png
+	cp $< doc/cwe_top_routed.png
