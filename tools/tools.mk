@@ -13,13 +13,12 @@ synthesize = SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
 
 # ORFS's layout stages run in laypnr, with its own repair options and steps
 FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR) ROUTER_REPAIR_ARGS='$(ROUTER_REPAIR_ARGS)' \
-	ROUTER_ROUTED_REPAIR=$(ROUTER_ROUTED_REPAIR) ROUTER_GRT_SETUP=$(ROUTER_GRT_SETUP)
+	ROUTER_ROUTED_REPAIR=$(ROUTER_ROUTED_REPAIR)
 
 # laypnr's own repair options and steps, which the top's layout hooks take when set.
 # On the global routes repair moves no placed cell, which keeps the clock tree as built.
 ROUTER_REPAIR_ARGS = -skip_cell_moves
 ROUTER_ROUTED_REPAIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/routed_repair.tcl
-ROUTER_GRT_SETUP := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/grt_setup.tcl
 
 # laypnr as a plain timer, for the flat timing of the top; the script sets its threads
 TIMING_SHELL = $(LAYPNR) -exit -no_init -no_splash
