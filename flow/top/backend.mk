@@ -33,7 +33,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export HOLD_SLACK_MARGIN = 5
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt.tcl
 export TOP_GRT_REPAIR_ARGS = $(ROUTER_REPAIR_ARGS)
-export TOP_GRT_SETUP = $(ROUTER_GRT_SETUP)
 export PRE_FILLCELL_TCL = $(ROUTER_ROUTED_REPAIR)
 
 # the routed slices in the GDS; their SRAMs stay the kit's empty stubs

@@ -2,7 +2,6 @@
 source [file join [file dirname [info script]] reports.tcl]
 
 set_dont_use $::env(DONT_USE_CELLS)
-if {$::env(TOP_GRT_SETUP) ne ""} { source $::env(TOP_GRT_SETUP) }
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \

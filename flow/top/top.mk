@@ -151,7 +151,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb
 	$(ORFS_TOP) do-4_cts
 
 # routing, judged at global route before the detailed router starts
-$(eval $(call top_step,5_1_grt,4_cts.odb 4_cts.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_grt.tcl $(ROUTER_GRT_SETUP)))
+$(eval $(call top_step,5_1_grt,4_cts.odb 4_cts.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_grt.tcl))
 $(TOP_RESULTS)/5_1_grt.sdc: $(TOP_RESULTS)/5_1_grt.odb ;
 $(eval $(call top_step,5_2_route,5_1_grt.odb 5_1_grt.sdc,$(TOP_BACKEND)))
 $(eval $(call top_step,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(TOP_BACKEND) $(ROUTER_ROUTED_REPAIR)))
