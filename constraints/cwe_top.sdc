@@ -134,14 +134,16 @@ if {$mode eq "func"} {
   set registers [at_mean_arrival shift_clk_axi]
 }
 
-# The ports keep their functional budgets in shift. There the core registers run on group clock 0,
-# and the ports count from them; clk itself reaches only the sequencer then.
+# Ports count from the core registers' clock: clk in functional mode, group clock 0 in shift,
+# where clk reaches only the sequencer. In shift the functional ports have no budget of their own
+# and take the 500 ps of the others.
 if {$mode eq "func"} {
   set ports $core
+  lassign {400 500 450} pred_budget result_budget recon_budget
 } else {
   set ports [at_mean_arrival shift_clk0]
+  lassign {500 500 500} pred_budget result_budget recon_budget
 }
-lassign {400 500 450} pred_budget result_budget recon_budget
 
 # Prediction ports, north edge
 set_input_delay {*}$ports -max $pred_budget [get_ports {pred*_valid pred*_data*}]
