@@ -87,8 +87,9 @@ interface, and no requirement was eased to close a finding.
      - Every shift starts with group 0 and ends only after group 3 has
        pulsed, so all groups shift the same number of times (specification,
        section Clocks and modes).
-     - Shift simulation of the routed netlist with load, capture and unload
-       at all four starting alignments (later run).
+     - Shift simulation of the routed top with its eight slices, load,
+       capture and unload through all 160 chains at all four starting
+       alignments (``make shift-sim-top``, run O2).
    * - L2
      - The scan enable had one 1 ns cycle to reach every scan-enable pin,
        because the gates went from staggered to all open at the next edge.
@@ -112,7 +113,9 @@ interface, and no requirement was eased to close a finding.
        two edges after the change. A clock gate after the mux holds its
        enable low for the whole dead time, so no part of a glitch at the mux
        reaches the AXI-domain flops (see R1).
-     - Shift simulation with the AXI-domain flops on a chain (later run).
+     - Shift simulation of the routed top with the 1,162 AXI-domain flops on
+       chains 148 to 159 and ``axi_clk`` running (``make shift-sim-top``,
+       run O2).
    * - L4
      - The same fault as O4, found independently in the review of limits.
      - minor
@@ -136,7 +139,10 @@ interface, and no requirement was eased to close a finding.
      - The top gets 1.9% and the slice 0.5% at the workload. Together that is
        2.4%, or 3% at 1.25 times the workload. The top carries a near-solid
        M8 and M9 mesh (specification, section Power and drop).
-     - Sign-off's ir check at both levels with both workloads (later run).
+     - Sign-off's ir check at both levels on the functional workload (runs
+       R3 and T6). On the shift workload sign-off's power check refuses the
+       slice's run, and a vectorless estimate stands in at both levels
+       (``make shift-power-slice shift-power-top``, run O2).
    * - B3
      - A VSS bump grid offset by half a pitch from the VDD grid puts
        neighbouring bumps about 35 um apart, under the 50 um pitch.
@@ -171,7 +177,7 @@ interface, and no requirement was eased to close a finding.
        about 50 ps early at FF (specification, section Clocks and modes),
        and no SRAM input needed a hold buffer.
      - The routed slice: 91.5 um2 of hold buffers in 3,101 um2 of cells
-       (run R1); the hold-buffer area check over both levels is a later run.
+       (run R1); both levels together 4.7% of cell area (run O2).
    * - R1
      - ``axi_clk`` rises at 0, 2 and 4 ns. After a capture the internal scan
        enable rises at 1 ns and the group gates shut for four cycles, but the

@@ -108,6 +108,19 @@ shift, and the block sequences its own clocks:
 and ``scan_out[c]`` changes after the group clock of its last flop.
 ``axi_clk`` is not used in shift, and may run or stop.
 
+The capture edge is a single ``clk`` edge at which every gate is open, so
+the AXI-domain flops capture only if ``axi_clk`` rises at that edge. The
+sequencer does not look at the phase of ``axi_clk``. A tester that wants
+the AXI domain to capture in every pattern drops ``scan_en`` so that the
+open edge falls on an ``axi_clk`` rising edge; otherwise those flops keep
+their loaded values, which unload as loaded.
+
+The chains of the top that hold both clock domains start with their
+AXI-domain flops and end on a core flop. In shift the AXI-domain flops are
+clocked about 100 ps after the core registers at SS, behind the clock mux
+and their own gate, and this order keeps every link from a flop to a later
+clock.
+
 Power
 -----
 

@@ -278,6 +278,14 @@ buffer on any input. A late SRAM clock would add to that hold requirement
 instead of covering it. The SRAM inputs have over 0.4 ns of setup to spare,
 so the early clock costs nothing, and the reads gain the lead.
 
+The tree of the AXI domain starts at the mux. In functional mode it is
+aligned with the core tree by delay buffers on the mux's ``axi_clk``
+inputs, so shift does not see them. In shift the group clock 0 tap, the mux
+and the AXI gate still put the AXI-domain flops about 100 ps after the core
+registers at SS. The constraints give that clock a name of its own
+(``shift_clk_axi``), the AXI ports count from it, and each top chain that
+holds both domains takes its AXI-domain flops first.
+
 The internal scan enable therefore has four ``clk`` cycles to settle at
 every scan-enable pin and test enable before the next group clock edge.
 That is a four-cycle multicycle path inside one clock, and an assertion in
