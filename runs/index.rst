@@ -178,3 +178,87 @@ area in um2, SRAMs excluded.
      - 19,890
      - 3,103
      - :doc:`slice_signoff`
+   * - T3
+     - e90f6b2 and uncommitted flow edits
+     - top
+     - routed, GDS
+     - -9.6
+     - -9.6
+     - +4.0 (FF)
+     - 12,722 tracks over derated capacity
+     - 0
+     - 67,017
+     - 9,473
+     - :doc:`top_closure`
+   * - T4
+     - 75f391e and uncommitted flow edits
+     - top
+     - routed, GDS
+     - -4.1
+     - -4.7
+     - +7.2 (FF)
+     - n/a
+     - 0
+     - 62,607
+     - 9,161
+     - :doc:`top_closure`
+   * - T5
+     - cc005ba
+     - top
+     - routed, GDS
+     - -26.5
+     - -70.3
+     - +3.9 (FF)
+     - n/a
+     - 0
+     - 61,728
+     - 9,017
+     - :doc:`top_closure`
+   * - T9
+     - 06a1c59
+     - top
+     - routed, GDS
+     - -77.4
+     - -3,216
+     - +3.5 (FF)
+     - n/a
+     - 0
+     - 61,986
+     - 8,707
+     - :doc:`top_closure`
+   * - T10
+     - a1c833f
+     - top
+     - whole sign-off, on T9
+     - -75.4
+     - -1,482
+     - +9.5 (FF, func)
+     - n/a
+     - see record
+     - 61,986
+     - 8,707
+     - :doc:`top_signoff`
+   * - O2
+     - a1c833f
+     - both
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`own_checks`
+   * - C2
+     - a1c833f
+     - both
+     - CI in a fresh clone, passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`own_checks`

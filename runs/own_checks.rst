@@ -50,3 +50,76 @@ the edge above it, their bits interleaved over their slice pins, so the
 eight ports run west to east by column and not port by port. The shift
 simulation takes its expected capture from the same simulation, so it
 cannot catch a wrong scan-enable connection alone.
+
+Run O2: the routed top with its slices
+--------------------------------------
+
+Run O2 repeats the checks on the routed top of run T9 (commit 06a1c59 for
+the flow, a1c833f for the constraints) and the slice of run R3, and adds
+three that need the routed top. Each new check was seen to fail on a
+damaged input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - damaged input
+     - what it printed
+   * - shift simulation of the top
+     - cells 40 and 41 of chain 150 swapped in the chain file; ``scan_en``
+       dropped one round late
+     - 34 misses on chain 150, and 432 misses, exit 2 each
+   * - flat timing
+     - the top's SPEF missing; the slice's SPEF cut short; a time-out of 4 s
+     - ``result: fail`` naming the file, 1,600 drivers without parasitics,
+       and exit 124 with no report
+   * - shift power and drop
+     - a limit of 0.1%; a missing SPEF; a cut SPEF; ten nets taken out
+     - FAIL over the limit, FAIL with the analysis stopped (twice), FAIL
+       with 10 loaded drivers without parasitics
+
+Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset (``make reset-x``)
+     - pass, 103 samples, no unknown control output
+   * - shift simulation of the routed slice (``make shift-sim-slice``)
+     - pass, 16 chains, 112,957 bits
+   * - shift simulation of the routed top (``make shift-sim-top``)
+     - pass: 160 chains, 34,257 scan flops, 1,541,443 bits; five loads at
+       each of the four starting alignments and five ends at each offset;
+       the 1,162 AXI-domain flops on chains 148 to 159, compared at every
+       unload; no chain link between groups; 584 s on four threads
+   * - layout targets (``make target-checks``)
+     - pass: SLVT 12.3% (slice) and 30.5% (top); hold buffers 2.95% of cell
+       area in the slice, 9.48% in the top and 4.65% over both levels;
+       chains of at most 208 and 242 flops; outline 1.82 : 1; channels
+       8.272 um; 3,619 pins on their edges
+   * - flat timing (``make flat-timing``)
+     - fail: func setup -64.7 ps at SS (255 endpoints), hold +4.5 and
+       +0.1 ps; shift setup -86.5 ps at SS (231 endpoints), shift hold
+       -31.1 ps at FF (11 endpoints). Hold inside each slice equals the
+       slice's own figure to 0.1 ps (25.9 ps at SS).
+   * - shift power and drop, vectorless (``make shift-power-slice
+       shift-power-top``)
+     - pass: slice 10.1 mW, drop 0.339% (VDD) and 0.323% (VSS) against
+       0.5%; top 100.8 mW with its slices, 0.951% and 0.959% against 1.9%
+
+The flat timing misses are those of the top's own sign-off run (run T10):
+port paths in func mode, the prediction inputs of group 1 in shift, and
+core-to-AXI-domain paths in shift hold. The shift-power figures are an
+estimate: every scan flop toggles half its shift clocks, inputs are quiet,
+and each idle SRAM counts 0.05 mW. The shift simulation has no delays, so
+it shows the clock switch's logic, not glitches. It also showed that the
+AXI-domain flops capture only when ``axi_clk`` rises at the one open capture
+edge, which the sequencer does not arrange (integration notes, section
+Scan).
+
+``make ci`` ran again in a fresh clone of commit a1c833f with an empty build
+folder and passed in 22 min 9 s on four threads (run C2), the four-state
+reset simulation and the early sign-off of the top with its shift
+constraints included.
