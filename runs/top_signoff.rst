@@ -1,5 +1,65 @@
-Top sign-off, first run
-=======================
+Top sign-off
+============
+
+Run T10 is the whole sign-off run of the routed top of run T9, at commit
+a1c833f (``signoff run signoff/cwe_top.toml -j 8 --record``, started at 09:58 UTC).
+It reads the slices by their views and counts each at the 12.25 mW of the
+slice's own run R3. The lines below are the checks that had reported when
+the work was landed, 100 minutes into the run; clocks, sdc, constrained,
+exceptions, levels, goals and record had not reported then, so the run has
+no verdict on record and those checks stand unjudged for this layout.
+
+::
+
+    PASS  lock, placement, size, design, structure, bench, coverage, grid,
+          crossings, macros, parasitics, corners, lvs, power, routing, ir,
+          gatesim, mutants, drc
+    OPEN  electrical, slack
+    FAIL  equiv, rtl
+    N/A   rebuilt, frozen, antenna
+
+Equivalence with the synthesized netlist and with the RTL both passed their
+comparisons (every register's next state equal, with the scan enable and the
+scan flops' enables held low), but failed in this run because their rows,
+which run T2's misses had put in ``signoff/pending``, were still listed when
+the run began. ``signoff run signoff/cwe_top.toml --only equiv,rtl`` with the
+rows removed then passed both (equiv in 81 s, rtl in 551 s). The gate-level
+runs passed all 24 runs on the final netlist.
+
+The drop on the functional workload over its busy window was 1.14% on VDD
+and 1.18% on VSS, against the top's 1.9%. On the shift workload
+(``signoff run signoff/cwe_top-shift.toml --only power,ir``) power was 128.2
+mW, the slices counted at their functional figure, and the drop 1.18%;
+sign-off takes the top's shift workload, whose clock runs at 1 ns in both
+modes, but refuses the slice's (see the slice's pending rows).
+
+Timing misses, each in ``signoff/pending``:
+
+- func setup -75.4 ps at SS, 110 endpoints, all on port paths: the south
+  row's prediction inputs at their 400 ps budget, which run from the north
+  edge across the north slice and the spine to the slice's far edge with no
+  room for a buffer over the slices, and ``recon_out`` on the east edge at
+  450 ps.
+- shift setup -78.7 ps at SS, 157 endpoints: the prediction inputs of slices
+  2 and 3 count from group clock 0's registers with the 500 ps that sign-off
+  gives a port in shift, and group clock 1 captures them 1 ns later.
+- shift hold -13.8 ps at FF on one path, ``u_axi_regs.busy[6]`` to
+  ``s_axi_rdata[14]``, a core register into an AXI-domain register, whose
+  clock comes about 100 ps later than the core's in shift. The flow repairs
+  hold in functional mode only.
+- slew over 0.32 ns on 106 pins at SS (25 at FF), worst the enable of group
+  clock gate 3 at 0.509 ns, and long nets into ``recon_pipe`` and the
+  evaluator's link registers. The router's repair of routed timing undid its
+  rounds for these limits as gaining too little.
+
+Run T6, the same run on run T5's layout, was stopped after 52 minutes, once
+its gate-level runs had failed on register reads and results. Its equivalence
+check named six registers of the register port whose next states differed,
+which led to the fault in the chain reorder that :doc:`top_closure`
+describes.
+
+First run
+---------
 
 Run T2 is the first whole sign-off run of the top, at commit 5966439 on the
 layout of run T1 (``signoff run signoff/cwe_top.toml -j 8``). It was stopped
