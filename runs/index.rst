@@ -7,6 +7,10 @@ is at the fast corner. Before the clock tree the clocks are ideal. Cells
 count every placed instance, taps and port buffers included. Area is cell
 area in um2, SRAMs excluded.
 
+RTL freeze: the RTL of both levels is frozen at commit d9b6e0a, the last
+change to ``rtl/``, which runs R3, T9 and T10 were made on. A later RTL
+change needs a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 
