@@ -71,10 +71,6 @@ proc align_driver {iterm} {
   return {}
 }
 
-# In shift the AXI domain runs on group clock 0, which the tree builder hangs
-# on a leaf of group 0's tree, and its registers then came 450 ps after the
-# core registers. We move the mux's group clock input onto a buffer of its
-# own at the group clock gate's output, the earliest point of that clock.
 # Whether an instance pin hangs on a port through buffers only
 proc align_from_port {iterm port} {
   while {1} {
@@ -120,6 +116,10 @@ proc align_mux {} {
   return [list $mux $taps $others]
 }
 
+# In shift the AXI domain runs on group clock 0, which the tree builder hangs
+# on a leaf of group 0's tree, and its registers then came 450 ps after the
+# core registers. We move the mux's group clock input onto a buffer of its
+# own at the group clock gate's output, the earliest point of that clock.
 proc align_shift_tap {cell} {
   set block [ord::get_db_block]
   set gate [get_cells -filter "ref_name =~ ICG*" u_test_clocks.g_group\[0\].*]
