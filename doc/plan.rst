@@ -276,7 +276,7 @@ clocks: about 50 ps at the fast corner, where hold binds, and 80 to 90 ps at
 the slow corner. This covers the SRAMs' 50 ps input hold without a hold
 buffer on any input. A late SRAM clock would add to that hold requirement
 instead of covering it. The SRAM inputs have over 0.4 ns of setup to spare,
-so the early clock costs nothing, and the reads gain the lead.
+so the early clock costs no setup, and read data leaves the SRAMs earlier.
 
 The tree of the AXI domain starts at the mux. In functional mode it is
 aligned with the core tree by delay buffers on the mux's ``axi_clk``

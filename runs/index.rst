@@ -236,7 +236,7 @@ change needs a reason from a report, a review or a failing test.
      - whole sign-off, on T9
      - -75.4
      - -1,482
-     - +9.5 (FF, func)
+     - +2.6 (FF, func)
      - n/a
      - see record
      - 61,986
