@@ -266,3 +266,39 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`own_checks`
+   * - T6
+     - cc005ba and a1c833f constraints
+     - top
+     - whole sign-off on T5, stopped: gate-level runs failed
+     - -28.9 (slack check)
+     - -55.4
+     - +9.5 (FF, func)
+     - n/a
+     - not reached
+     - 61,728
+     - 9,017
+     - :doc:`top_signoff`
+   * - T8
+     - 563528b
+     - top
+     - routed, stopped after the routed repair
+     - -77.5 (routed)
+     - -6,396
+     - +2.1 (routed)
+     - n/a
+     - not reached
+     - n/a
+     - n/a
+     - :doc:`top_closure`
+   * - T11
+     - a1c833f
+     - top
+     - sign-off on T9, shift workload, power and ir only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 61,986
+     - 8,707
+     - :doc:`top_signoff`

@@ -28,7 +28,7 @@ runs passed all 24 runs on the final netlist.
 
 The drop on the functional workload over its busy window was 1.14% on VDD
 and 1.18% on VSS, against the top's 1.9%. On the shift workload
-(``signoff run signoff/cwe_top-shift.toml --only power,ir``) power was 128.2
+(run T11, ``signoff run signoff/cwe_top-shift.toml --only power,ir``) power was 128.2
 mW, the slices counted at their functional figure, and the drop 1.18%;
 sign-off takes the top's shift workload, whose clock runs at 1 ns in both
 modes, but refuses the slice's (see the slice's pending rows).
