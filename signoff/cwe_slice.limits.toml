@@ -24,3 +24,8 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline at RTL freeze: 98 x 98 um at 54% starting utilization with six SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 9604

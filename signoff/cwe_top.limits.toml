@@ -65,3 +65,10 @@ max = 0
 figure = "bench_lanes"
 min = 6
 max = 8
+
+# Outline at RTL freeze: four columns of 98 x 98 um slices at 54% starting
+# utilization, 8.3 um channels, a spine and edge strips, about 1.8 : 1
+# (425.5 um wide, at most 236.4 um tall)
+[[goal]]
+figure = "die_area_um2"
+max = 100600
