@@ -33,12 +33,27 @@ if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
 }
 set_load 5 $outputs
 
-# port budgets against the registers' mean clock arrival
+# Port budgets against the registers' mean clock arrival: the time used
+# outside the slice, from the split of each interface's cycle in the plan.
+# Prediction: 400 ps at the chip's port and 200 ps across the top to the pin.
+# The link, reset and scan enable come from top registers, and the chains
+# from the neighbouring link in their chain.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 600 $inputs
+
+# prediction port
+set_input_delay {*}$outside -max 600 [get_ports {pred_valid pred_data*}]
+set_output_delay {*}$outside -max 600 [get_ports pred_ready]
+
+# link to the evaluator and the result merge
+set_input_delay {*}$outside -max 500 [get_ports {wt_* cost_ready}]
+set_output_delay {*}$outside -max 500 [get_ports {sum_* cost_valid cost_data* busy}]
+
+# reset, scan enable and chains
+set_input_delay {*}$outside -max 500 [get_ports {rst_n scan_en scan_in*}]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 600 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 if {$mode eq "func"} {

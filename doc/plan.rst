@@ -297,6 +297,66 @@ other way. The downstream flop is then clocked 1 ns before the upstream one,
 the designed skew adds to hold margin, and the timer's default relation is
 the intended one.
 
+Interface budgets
+~~~~~~~~~~~~~~~~~
+
+Each interface that crosses the slice edge splits its 1 ns cycle between
+the outside of the chip, the top and the slice, after the 30 ps of setup
+uncertainty. Every time counts from the mean clock arrival at the
+registers, so a slice clock pin that the top's tree delivers early or late
+moves time between the top's share and the slice's. The slice's constraints
+give each port the time outside the slice, which is the sum of the first
+two columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside the top
+     - across the top
+     - inside the slice
+     - slice port budget
+   * - prediction in (``pred_valid``, ``pred_data``)
+     - 400 ps
+     - 200 ps, port buffer and up to 235 um to the south row's pins
+     - 370 ps, to the ingress registers and clock gate
+     - 600 ps
+   * - prediction out (``pred_ready``)
+     - 400 ps
+     - 200 ps
+     - 370 ps, from a register
+     - 600 ps
+   * - link in (``wt_*``, ``cost_ready``)
+     - none
+     - 500 ps, from an evaluator or result-merge register
+     - 470 ps
+     - 500 ps
+   * - link out (``sum_*``, ``cost_valid``, ``cost_data``, ``busy``)
+     - none
+     - 500 ps, into a link register
+     - 470 ps, from a register
+     - 500 ps
+   * - reset and scan enable (``rst_n``, ``scan_en``)
+     - none
+     - 500 ps, from the reset pipe and the internal scan enable
+     - 470 ps
+     - 500 ps
+   * - chains (``scan_in``, ``scan_out``)
+     - none
+     - 500 ps, to or from the next flop of the chain
+     - 470 ps
+     - 500 ps
+
+The prediction inputs are the tight case. For a south-row slice the wire
+runs from the north edge over the north slice and the spine to the far edge
+of its own slice, about 235 um, and it can only be repeated in the spine.
+With the ingress logic using 334 ps of its 370 ps (run R3), the top has
+200 ps for that wire, so the flow must not spend it on hold delay cells.
+Run T10 missed it by 75 ps on ``pred7_valid`` with two hold delay cells of
+97 ps in the path, which setup repair had used as buffers. In shift the
+slice captures no prediction input, since every register takes its scan
+input, so these paths carry no timing in that mode.
+
 Floorplan
 ---------
 

@@ -15,12 +15,18 @@ sdc = ["constraints/cwe_slice.sdc"]
 name = "shift"
 sdc = ["constraints/cwe_slice.sdc"]
 
+# the time used outside the slice, by interface, as the plan splits each cycle
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+[[timing.port]]
+name = "pred_*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 
 [[macro]]
 name = "fakeram7_128x64"
