@@ -119,6 +119,14 @@ if {$mode eq "func"} {
   set_case_analysis {*}[register_output $clock_select 1]
   # axi_clk is not used in shift; it is held low so that its mux input carries nothing
   set_case_analysis 0 [get_ports axi_clk]
+
+  # Inside a slice these inputs reach only the data pins of scan flops and the enables of clock
+  # gates. In shift every such flop takes its scan input and every gate is held open by its test
+  # enable, both from the slice's scan_en, so no slice register captures them. The slices' timing
+  # views come from the functional mode and keep these checks, so they are cut here. The
+  # testbench assertion slice_scan_enable_in_shift checks that scan_en is high at every slice
+  # clock edge of a shift.
+  set_false_path -to [get_pins {u_slice*/pred_valid u_slice*/pred_data* u_slice*/wt_* u_slice*/cost_ready u_slice*/rst_n}]
 }
 
 # Port loads and drivers
@@ -179,12 +187,26 @@ set_input_delay {*}$registers -min 0 [get_ports axi_rst_n]
 
 # Chains, as the other ports. A chain of the top that begins in the AXI domain takes its scan
 # input from those registers' clock in shift, which comes later there than the core's.
+proc chain_head {port} {
+  set pin [sta::find_pin [get_full_name $port]]
+  while {1} {
+    set loads {}
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} { lappend loads [[[$edges next] to] pin] }
+    $edges finish
+    if {[llength $loads] != 1} { return "" }
+    set cell [[lindex $loads 0] instance]
+    if {[get_pins -of_objects $cell -filter "lib_pin_name == CLK"] ne ""} { return $cell }
+    set pin [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $pin] != 1} { return "" }
+  }
+}
 foreach port [get_ports scan_in*] {
   set clock $ports
   if {$mode eq "shift"} {
-    foreach cell [get_fanout -from $port -flat -only_cells -levels 16] {
-      set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-      if {$clock_pin ne "" && [clock_root $clock_pin] eq [get_full_name $axi_gate]} { set clock $registers }
+    set head [chain_head $port]
+    if {$head ne "" && [clock_root [get_pins -of_objects $head -filter "lib_pin_name == CLK"]] eq [get_full_name $axi_gate]} {
+      set clock $registers
     }
   }
   set_input_delay {*}$clock -max 500 $port
