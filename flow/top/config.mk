@@ -44,6 +44,11 @@ export MAX_ROUTING_LAYER = M7
 
 # placement, with setup repair at the slow corner after detailed placement
 export PLACE_DENSITY = 0.55
+
+# Slew and load limits with a margin of a quarter and a fifth at each repair of the design, so
+# that the long nets stay under the libraries' 320 ps once routed. Run T10 left 106 pins over.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 export SKIP_REPORT_METRICS = 1
 

@@ -33,7 +33,7 @@ def slice_size(lef):
     return float(size.group(1)), float(size.group(2))
 
 
-def plan(width, height, channel, spine, edge_x, edge_y, core_margin, columns):
+def plan(width, height, channel, spine, edge_x, edge_y, core_margin, columns, halo=2.0):
     # Columns keep the slice pins on the M5 tracks, so the column pitch is rounded up to that grid
     pitch_x = snap(width + channel, SLICE_GRID_X, math.ceil)
     left = snap(edge_x, SLICE_GRID_X, math.ceil)
@@ -55,8 +55,26 @@ def plan(width, height, channel, spine, edge_x, edge_y, core_margin, columns):
         "die": (die_x, die_y), "core": core, "slices": slices,
         "channel": round(pitch_x - width, 3), "spine": round(north - bottom - height, 3),
         "pitch_x": pitch_x, "left": left, "bottom": bottom, "north": north,
-        "width": width, "height": height, "columns": columns,
+        "width": width, "height": height, "columns": columns, "halo": halo,
     }
+
+
+# Recon pipe: the two stages split the die width in proportion to the time that each leg has
+# for its wire, from the 450 ps budgets at the west and east edges and the full cycle between
+PERIOD = 1000
+UNCERTAINTY = 30
+RECON_BUDGET = 450
+REGISTER_SETUP = 20
+REGISTER_OUTPUT = 45
+RECON_REGION = 16.0
+
+
+def recon_stages(die_x):
+    west = PERIOD - RECON_BUDGET - UNCERTAINTY - REGISTER_SETUP
+    middle = PERIOD - UNCERTAINTY - REGISTER_OUTPUT - REGISTER_SETUP
+    east = PERIOD - RECON_BUDGET - UNCERTAINTY - REGISTER_OUTPUT
+    total = west + middle + east
+    return die_x * west / total, die_x * (west + middle) / total
 
 
 def tcl(floor, sizes):
@@ -77,11 +95,14 @@ def tcl(floor, sizes):
     for index, x, y, orientation in floor["slices"]:
         lines.append(f"place_macro -macro_name u_slice{index} -location {{{x:.3f} {y:.3f}}} -orientation {orientation} -exact")
 
-    lines += ["", "# Prediction ports on the north edge, each bit above its slice pin"]
+    lines += ["", "# Prediction ports on the north edge, slice 0 westmost, each port one group over half its column"]
+    die_edge = 1.0
     for column in range(columns):
-        north_slice, south_slice = 2 * column, 2 * column + 1
-        lines.append(f"place_ports_over_pins north M7 {{pred{north_slice}_* pred{south_slice}_*}} "
-                     f"{{u_slice{north_slice} u_slice{south_slice}}}")
+        west = max(left + column * floor["pitch_x"] - floor["channel"] / 2, die_edge)
+        east = min(left + column * floor["pitch_x"] + width + floor["channel"] / 2, die_x - die_edge)
+        middle = left + column * floor["pitch_x"] + width / 2
+        for index, (start, end) in zip((2 * column, 2 * column + 1), ((west, middle), (middle, east))):
+            lines.append(f"place_ports_in_span north M7 {{pred{index}_*}} u_slice{index} {start:.3f} {end:.3f}")
 
     lines += ["", "# Pass-through bus across the spine, west to east"]
     lines.append(f"place_ports_around west M6 {spine_middle:.3f} 3 {{recon_in*}}")
@@ -97,6 +118,13 @@ def tcl(floor, sizes):
                  f"{{clk axi_clk rst_n axi_rst_n scan_en {top_chains}}}")
     lines.append(f"place_ports_around south M7 {channel_middle[-1]:.3f} 4 {{s_axi_*}}")
     lines += ["", "check_ports_placed", ""]
+
+    lines += ["# Recon stages in the spine, each in a region of its own (x from the port budgets)"]
+    low, high = bottom + height + floor["halo"], north - floor["halo"]
+    for name, centre in zip(("recon_middle", "recon_out"), recon_stages(die_x)):
+        lines.append(f"place_in_region {name} {{u_recon_pipe.{name}\\[*}} "
+                     f"{centre - RECON_REGION / 2:.3f} {low:.3f} {centre + RECON_REGION / 2:.3f} {high:.3f}")
+    lines.append("")
     return "\n".join(lines)
 
 
@@ -148,6 +176,7 @@ def main():
           f"channel {floor['channel']:.3f} um, spine {floor['spine']:.3f} um")
     for index, x, y, orientation in floor["slices"]:
         print(f"u_slice{index} at ({x:.3f}, {y:.3f}) {orientation}")
+    print("recon stages at x = " + ", ".join(f"{centre:.1f}" for centre in recon_stages(die_x)) + " um")
 
 
 if __name__ == "__main__":

@@ -152,3 +152,64 @@ proc check_ports_placed {} {
   }
 }
 
+
+# The ports that reach one instance, as one group inside a span of the edge (um), in the order
+# of the pins that they reach
+proc place_ports_in_span {edge layer patterns instance from to} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  lassign [edge_tracks $edge $layer] tracks at
+  set box [[$block findInst $instance] getBBox]
+  if {$edge in {north south}} {
+    set low [$box xMin]
+    set high [$box xMax]
+  } else {
+    set low [$box yMin]
+    set high [$box yMax]
+  }
+  set wanted {}
+  foreach name [find_ports $patterns] {
+    set iterm [reached_pin [$block findBTerm $name] [list $instance]]
+    if {$iterm eq "NULL"} { error "port $name reaches no pin of $instance" }
+    set pin [$iterm getBBox]
+    if {$edge in {north south}} {
+      set coordinate [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+    } else {
+      set coordinate [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+    }
+    lappend wanted [list $coordinate $name]
+  }
+  set span [expr {($to - $from) * $unit}]
+  set first [nearest_track $tracks [expr {round($from * $unit)}]]
+  set last [nearest_track $tracks [expr {round($to * $unit)}]]
+  foreach entry [lsort -real -index 0 $wanted] {
+    lassign $entry coordinate name
+    set target [expr {round($from * $unit + $span * ($coordinate - $low) / ($high - $low))}]
+    set index [take_track $edge $layer [nearest_track $tracks $target] [llength $tracks]]
+    if {$index < $first || $index > $last} {
+      error "no free $layer track for $name between $from and $to um on the $edge edge"
+    }
+    place_port_on_track $name $edge $layer $tracks $at $index
+  }
+  puts "Placed [llength $wanted] ports on the $edge edge between $from and $to um over $instance"
+}
+
+# The instances that match a pattern, held by the placers inside a box (um)
+proc place_in_region {name pattern x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}] \
+    [expr {round($x2 * $unit)}] [expr {round($y2 * $unit)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} { error "region $name: no instance matches $pattern" }
+  puts "Region $name holds $count instances in ($x1 $y1) ($x2 $y2)"
+}

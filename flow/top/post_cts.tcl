@@ -23,10 +23,15 @@ source $::env(TOP_FLOW_DIR)/../common/scan_stitch.tcl
 scan_order_by_leaf $::env(SCAN_CHAIN_FILE) u_test_clocks.* u_test_clocks.g_group* u_reset_pipe.*
 check_chains $::env(SCAN_CHAIN_FILE)
 
+# limits with margin, then setup
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
 # The kit's hold buffers are barred with the other weak cells. We free them
-# for hold repair alone, where they pad with less area than BUFx2.
+# for hold repair alone, where they pad with less area than BUFx2. Freed for
+# setup repair as well, they served there as slow buffers on long wires.
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(TOP_CTS_HOLD_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(TOP_CTS_HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells */HB*]
 detailed_placement
 check_placement

@@ -3,8 +3,9 @@ source [file join [file dirname [info script]] reports.tcl]
 
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose {*}$::env(TOP_GRT_REPAIR_ARGS)
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -verbose {*}$::env(TOP_GRT_REPAIR_ARGS)
 set_dont_use [get_lib_cells */HB*]
 
