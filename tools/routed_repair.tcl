@@ -7,8 +7,14 @@ source $::env(TOP_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
 set extraction [list -ext_model_file $::env(RCX_RULES)]
+
+# setup first, with the hold buffers barred, since setup repair took them as buffers on long wires
+repair_routed_timing -rounds 4 -skip_hold -setup_margin 5 -extract_args $extraction
+
+# then hold, with the hold buffers freed and a setup repair that adds no buffer
 unset_dont_use [get_lib_cells */HB*]
-repair_routed_timing -rounds 4 -setup_margin 5 -hold_margin 3 -extract_args $extraction
+repair_routed_timing -rounds 2 -setup_margin 5 -hold_margin 3 -repair_args -skip_buffering \
+  -extract_args $extraction
 set_dont_use [get_lib_cells */HB*]
 
 # The rounds above are judged by slack and left 76 pins over the libraries' slew and load limits
