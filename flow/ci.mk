@@ -62,10 +62,10 @@ own-checks: reset-x shift-sim-slice target-checks
 ci-model:
 	python3 -m pytest -q model
 
-# lock, design and bench with mutants, at both levels
+# lock, design and bench with mutants and coverage, at both levels
 ci-function: $(SRAM_POWER_VIEW)
-	$(SIGNOFF) run signoff/cwe_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_top
-	$(SIGNOFF) run signoff/cwe_slice.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_slice
+	$(SIGNOFF) run signoff/cwe_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_top
+	$(SIGNOFF) run signoff/cwe_slice.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_DIR)/signoff/cwe_slice
 
 # the slice through placement, its floorplan targets, checks and proof
 ci-slice: check-floorplan place-checks-slice equivalence-slice
