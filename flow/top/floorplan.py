@@ -122,7 +122,7 @@ def tcl(floor, sizes):
     lines += ["# Recon stages in the spine, each in a region of its own (x from the port budgets)"]
     low, high = bottom + height + floor["halo"], north - floor["halo"]
     for name, centre in zip(("recon_middle", "recon_out"), recon_stages(die_x)):
-        lines.append(f"place_in_region {name} {{u_recon_pipe.{name}\\[*}} "
+        lines.append(f"place_in_region {name} {{u_recon_pipe.{name}*}} "
                      f"{centre - RECON_REGION / 2:.3f} {low:.3f} {centre + RECON_REGION / 2:.3f} {high:.3f}")
     lines.append("")
     return "\n".join(lines)
