@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import Report, Unreadable, read_def, read_lef, read_package_constant  # noqa: E402
+from layout_db import Report, Unreadable, read_def, read_lef, read_package_constant, signal_pins  # noqa: E402
 
 SLVT_SHARE = 32.0
 HOLD_SHARE = 10.0
@@ -131,33 +131,21 @@ def check_channels(report, design, masters, slices):
                      f"{gap:.3f} um (at most {CHANNEL:g} um)")
 
 
-def edge_of(at, die):
-    x0, y0, x1, y1 = die
-    distances = {"west": at[0] - x0, "east": x1 - at[0], "south": at[1] - y0, "north": y1 - at[1]}
-    return min(distances, key=distances.get)
-
-
 def check_pin_edges(report, design, masters, slices):
     wrong = {}
     pred_x = {index: [] for index in range(slices)}
-    unplaced = []
-    for name, pin in design["pins"].items():
-        if pin["special"]:
-            continue
-        if pin["at"] is None:
-            unplaced.append(name)
-            continue
+    edges, unplaced = signal_pins(design)
+    for name, edge in edges.items():
         pred = re.match(r"pred(\d+)_", name)
         if pred:
             want = "north"
-            pred_x[int(pred.group(1))].append(pin["at"][0])
+            pred_x[int(pred.group(1))].append(design["pins"][name]["at"][0])
         elif name.startswith("recon_in"):
             want = "west"
         elif name.startswith("recon_out"):
             want = "east"
         else:
             want = "south"
-        edge = edge_of(pin["at"], design["die"])
         if edge != want:
             wrong.setdefault(f"{want} but {edge}", []).append(name)
     detail = ", ".join(f"{len(names)} {kind} ({names[0]})" for kind, names in wrong.items())
@@ -189,6 +177,31 @@ def check_pin_edges(report, design, masters, slices):
                  + " um" + (f", outside their slice: {' '.join(inside)}" if inside else ""))
 
 
+def check_north_order(report, design, slices):
+    """Each prediction port in one run of pins along the north edge, slice 0
+    westmost and the last slice eastmost."""
+    edges, _ = signal_pins(design)
+    north = []
+    for name, edge in edges.items():
+        pred = re.match(r"pred(\d+)_", name)
+        if pred and edge == "north":
+            north.append((design["pins"][name]["at"][0], int(pred.group(1))))
+    runs = []
+    for _, port in sorted(north):
+        if runs and runs[-1][0] == port:
+            runs[-1][1] += 1
+        else:
+            runs.append([port, 1])
+    ordered = [port for port, _ in runs] == list(range(slices))
+    if ordered:
+        detail = f"pred0 to pred{slices - 1} west to east, one run each, {len(north)} pins"
+    else:
+        shown = ", ".join(f"pred{port} x{count}" for port, count in runs[:8])
+        detail = (f"{len(runs)} runs west to east (want {slices}, pred0 first): {shown}"
+                  + (f" and {len(runs) - 8} more" if len(runs) > 8 else ""))
+    report.check("north pin order", ordered, detail)
+
+
 def main():
     args = parse_args()
     report = Report()
@@ -218,6 +231,7 @@ def main():
         check_outline(report, top_design)
         check_channels(report, top_design, masters, slices)
         check_pin_edges(report, top_design, masters, slices)
+        check_north_order(report, top_design, slices)
     except (Unreadable, OSError, KeyError, ValueError) as error:
         print(f"FAIL  target checks could not run: {error}")
         return 1
