@@ -1,4 +1,5 @@
 # Stage reports: slack by corner, register clocks, SRAM clocks and new cells
+source [file join [file dirname [info script]] ../common/reports.tcl]
 
 proc slice_cell_names {} {
     set names {}
@@ -10,10 +11,6 @@ proc slice_is_macro {cell} {
     return [[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]
 }
 
-proc slice_master_area {master} {
-    return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-}
-
 # Cells that are not in before, by the first word of their names
 proc slice_new_cells {before} {
     set groups {}
@@ -23,26 +20,10 @@ proc slice_new_cells {before} {
         dict update groups $prefix entry {
             if {![info exists entry]} { set entry {0 0.0} }
             lassign $entry count area
-            set entry [list [incr count] [expr {$area + [slice_master_area [$inst getMaster]]}]]
+            set entry [list [incr count] [expr {$area + [stage_master_area [$inst getMaster]]}]]
         }
     }
     return $groups
-}
-
-# Standard cells, less taps and fillers, and how many are SLVT
-proc slice_cell_area {} {
-    set count 0
-    set slvt 0
-    set area 0.0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE"} continue
-        if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
-        incr count
-        if {[string match *_SL [$master getName]]} { incr slvt }
-        set area [expr {$area + [slice_master_area $master]}]
-    }
-    return [list $count $area $slvt]
 }
 
 # Registers on the port paths, less the scan enable's, which reaches every one
@@ -116,25 +97,12 @@ proc slice_clock_slew {} {
     return [list $worst $where]
 }
 
-# Cells that hold repair added, by their names
-proc slice_hold_cells {} {
-    set count 0
-    set area 0.0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match hold* [$inst getName]]} continue
-        incr count
-        set area [expr {$area + [slice_master_area [$inst getMaster]]}]
-    }
-    return [list $count $area]
-}
-
 proc slice_report {path {before {}}} {
     set out [open $path w]
     puts $out "Slack by corner, ps"
     foreach corner [sram_clock_corners] {
         puts $out [format "  %-5s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %9.1f" $corner \
-            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+            {*}[stage_corner_slack $corner]]
     }
 
     puts $out "\nRegister clocks, ps (skew and port registers by the midway arrival)"
@@ -156,10 +124,10 @@ proc slice_report {path {before {}}} {
 
     puts $out [format "  SRAM inputs: worst setup %.1f, worst hold %.1f; reads: worst setup %.1f" {*}[slice_sram_slack]]
 
-    lassign [slice_cell_area] count area slvt
+    lassign [stage_cell_area] count area slvt
     puts $out [format "\nStandard cells: %d, %.1f um2 (taps and fillers left out), %d SLVT (%.1f%%)" \
         $count $area $slvt [expr {100.0 * $slvt / $count}]]
-    puts $out [format "Hold buffers: %d, %.1f um2" {*}[slice_hold_cells]]
+    puts $out [format "Hold buffers: %d, %.1f um2" {*}[stage_named_cells hold*]]
     if {[dict size $before]} {
         puts $out "New cells by name, count and um2:"
         dict for {prefix entry} [slice_new_cells $before] {

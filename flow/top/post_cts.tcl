@@ -2,11 +2,9 @@
 # at both corners in func mode
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] clock_align.tcl]
+source [file join [file dirname [info script]] ../common/tree_repair.tcl]
 
-set ::clock_tree_built 1
-source $::env(TOP_CONSTRAINTS)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+tree_constraints $::env(TOP_CONSTRAINTS)
 top_report $::env(REPORTS_DIR)/4_cts_tree.rpt func
 
 # AXI-domain tree: group clock 0 taken at its gate for shift, then the
@@ -27,13 +25,7 @@ check_chains $::env(SCAN_CHAIN_FILE)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
-# The kit's hold buffers are barred with the other weak cells. We free them
-# for hold repair alone, where they pad with less area than BUFx2. Freed for
-# setup repair as well, they served there as slow buffers on long wires.
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(TOP_CTS_HOLD_MARGIN) -verbose
-set_dont_use [get_lib_cells */HB*]
-detailed_placement
-check_placement
-estimate_parasitics -placement
+# Hold alone with the hold buffers. Freed for setup repair as well, they
+# served there as slow buffers on long wires.
+tree_repair $::env(TOP_CTS_HOLD_MARGIN) -hold
 top_report $::env(REPORTS_DIR)/4_cts_timing.rpt func

@@ -1,4 +1,5 @@
 # Stage reports of the top: slack, register and slice clocks, cells and hold buffers
+source [file join [file dirname [info script]] ../common/reports.tcl]
 
 proc top_corners {} {
   return [lmap scene [sta::scenes] {$scene name}]
@@ -11,10 +12,6 @@ proc top_clock_arrival {pin corner} {
     error "top report: no rising clock arrival at [get_full_name $pin]"
   }
   return [list $clock $early $late]
-}
-
-proc top_master_area {master} {
-  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
 proc top_slices {} {
@@ -97,52 +94,11 @@ proc top_register_clocks {corner} {
   return $result
 }
 
-# Standard cells less taps and fillers, their area and the SLVT count
-proc top_cell_area {} {
-  set count 0
-  set slvt 0
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] \
-          || [string match DECAP* [$master getName]]} continue
-    incr count
-    if {[string match *_SL [$master getName]]} { incr slvt }
-    set area [expr {$area + [top_master_area $master]}]
-  }
-  return [list $count $area $slvt]
-}
-
-# Cells that hold repair added, by their names
-proc top_hold_cells {} {
-  set count 0
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match hold* [$inst getName]]} continue
-    incr count
-    set area [expr {$area + [top_master_area [$inst getMaster]]}]
-  }
-  return [list $count $area]
-}
-
-proc top_clock_buffers {} {
-  set count 0
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clk* [$inst getName]]} continue
-    incr count
-    set area [expr {$area + [top_master_area [$inst getMaster]]}]
-  }
-  return [list $count $area]
-}
-
 proc top_slack_lines {mode} {
   set lines {}
   foreach corner [top_corners] {
     lappend lines [format "  %-5s %-5s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %9.1f" $mode $corner \
-      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+      {*}[stage_corner_slack $corner]]
   }
   return $lines
 }
@@ -184,11 +140,11 @@ proc top_report {path mode} {
   puts $out ""
   puts $out [join [top_clock_lines] \n]
 
-  lassign [top_cell_area] count area slvt
+  lassign [stage_cell_area] count area slvt
   puts $out [format "\nStandard cells: %d, %.1f um2 (taps and fillers left out), %d SLVT (%.1f%%)" \
     $count $area $slvt [expr {100.0 * $slvt / $count}]]
-  puts $out [format "Clock tree cells: %d, %.1f um2" {*}[top_clock_buffers]]
-  puts $out [format "Hold buffers: %d, %.1f um2" {*}[top_hold_cells]]
+  puts $out [format "Clock tree cells: %d, %.1f um2" {*}[stage_named_cells clk*]]
+  puts $out [format "Hold buffers: %d, %.1f um2" {*}[stage_named_cells hold*]]
   close $out
   puts [exec cat $path]
 }
