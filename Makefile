@@ -16,10 +16,7 @@ ROOT := $(CURDIR)
 KIT := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(KIT)/lib/NLDM
 
-# A stamp's time moves only when the digest of its inputs changes, so a
-# stage is redone for a change of content and never for a touch.
-digest = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
-	{ cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+include flow/common/layout.mk
 
 # ---------------------------------------------------------------- synthesis
 
@@ -70,53 +67,28 @@ SLICE_FLOW := flow/slice
 # the kit's list less the scan flops, and DFFHQx4, which has no scan twin
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
-# ORFS runs one step per call, by its do- targets, so that this file alone
-# decides what is redone. The -o options keep it from ever synthesizing.
-ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/$(SLICE_FLOW)/config.mk WORK_HOME=$(SLICE_WORK) \
-	CWE_ROOT=$(ROOT) CWE_SYNTH_DIR=$(abspath $(SYNTH_DIR)) NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(FLOW_TOOLS) \
-	-o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+SLICE_CONFIG = $(ROOT)/$(SLICE_FLOW)/config.mk
+SLICE_ORFS_VARIABLES = CWE_ROOT=$(ROOT) CWE_SYNTH_DIR=$(abspath $(SYNTH_DIR)) NUM_CORES=$(NUM_CORES)
+ORFS_SLICE = $(call orfs,SLICE)
 
 SLICE_COMMON = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/rc.tcl
 
-# $(call slice_stamp,NAME,UPSTREAM FILES,OWN INPUTS)
-define slice_stamp
-$(SLICE_STAMPS)/$(1).inputs: FORCE | $(addprefix $(SLICE_RESULTS)/,$(2))
-	@$$(call digest,$(addprefix $(SLICE_RESULTS)/,$(2)) $(SLICE_COMMON) $(3),$(LAYOUT_DONT_USE))
-endef
+$(eval $(call layout_inputs,SLICE,$(SYNTH_DIR)/cwe_slice.v,constraints/cwe_slice.sdc))
 
-# $(call slice_step,STEP,UPSTREAM FILES,OWN INPUTS)
-define slice_step
-$(call slice_stamp,$(1),$(2),$(3))
-
-$(SLICE_RESULTS)/$(1).odb: $(SLICE_STAMPS)/$(1).inputs
-	$$(ORFS_SLICE) do-$(1)
-endef
-
-# the netlist and constraints, copied only when their content differs
-$(SLICE_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/cwe_slice.v
-	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
-
-$(SLICE_RESULTS)/1_2_yosys.sdc: constraints/cwe_slice.sdc
-	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
-
-$(eval $(call slice_step,1_synth,1_2_yosys.v 1_2_yosys.sdc,))
-$(eval $(call slice_step,2_1_floorplan,1_synth.odb 1_synth.sdc,$(SYNTH_DIR)/cwe_slice.stat.txt \
+$(eval $(call layout_step,SLICE,1_synth,1_2_yosys.v 1_2_yosys.sdc,))
+$(eval $(call layout_step,SLICE,2_1_floorplan,1_synth.odb 1_synth.sdc,$(SYNTH_DIR)/cwe_slice.stat.txt \
 	$(SLICE_FLOW)/floorplan.py $(SLICE_FLOW)/outline.tcl $(SLICE_FLOW)/post_floorplan.tcl \
 	$(SLICE_FLOW)/pins.tcl flow/common/scan_swap.tcl))
-$(eval $(call slice_step,2_2_floorplan_macro,2_1_floorplan.odb 2_1_floorplan.sdc,$(SLICE_FLOW)/macros.tcl))
-$(eval $(call slice_step,2_3_floorplan_tapcell,2_2_floorplan_macro.odb 2_1_floorplan.sdc,))
-$(eval $(call slice_step,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb 2_1_floorplan.sdc, \
+$(eval $(call layout_step,SLICE,2_2_floorplan_macro,2_1_floorplan.odb 2_1_floorplan.sdc,$(SLICE_FLOW)/macros.tcl))
+$(eval $(call layout_step,SLICE,2_3_floorplan_tapcell,2_2_floorplan_macro.odb 2_1_floorplan.sdc,))
+$(eval $(call layout_step,SLICE,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb 2_1_floorplan.sdc, \
 	$(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/post_pdn.tcl))
-$(eval $(call slice_step,3_1_place_gp_skip_io,2_floorplan.odb 2_floorplan.sdc, \
+$(eval $(call layout_step,SLICE,3_1_place_gp_skip_io,2_floorplan.odb 2_floorplan.sdc, \
 	$(SLICE_FLOW)/stitch.tcl flow/common/scan_stitch.tcl))
-$(eval $(call slice_step,3_2_place_iop,3_1_place_gp_skip_io.odb 2_floorplan.sdc,))
-$(eval $(call slice_step,3_3_place_gp,3_2_place_iop.odb 2_floorplan.sdc,))
-$(eval $(call slice_step,3_4_place_resized,3_3_place_gp.odb 2_floorplan.sdc,))
-$(eval $(call slice_step,3_5_place_dp,3_4_place_resized.odb 2_floorplan.sdc,$(SLICE_FLOW)/post_place.tcl))
+$(eval $(call layout_step,SLICE,3_2_place_iop,3_1_place_gp_skip_io.odb 2_floorplan.sdc,))
+$(eval $(call layout_step,SLICE,3_3_place_gp,3_2_place_iop.odb 2_floorplan.sdc,))
+$(eval $(call layout_step,SLICE,3_4_place_resized,3_3_place_gp.odb 2_floorplan.sdc,))
+$(eval $(call layout_step,SLICE,3_5_place_dp,3_4_place_resized.odb 2_floorplan.sdc,$(SLICE_FLOW)/post_place.tcl))
 
 # constraints that a step writes beside its database
 $(SLICE_RESULTS)/1_synth.sdc: $(SLICE_RESULTS)/1_synth.odb ;
@@ -133,25 +105,25 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_5_place_dp.odb
 # clock tree
 $(SLICE_RESULTS)/3_place.sdc: $(SLICE_RESULTS)/3_place.odb ;
 SLICE_BACKEND = $(SLICE_FLOW)/backend.mk
-SLICE_REPORT_TCL = $(SLICE_FLOW)/sram_clock.tcl $(SLICE_FLOW)/reports.tcl
-$(eval $(call slice_step,4_1_cts,3_place.odb 3_place.sdc,$(SLICE_BACKEND) \
-	$(SLICE_FLOW)/post_cts.tcl $(SLICE_REPORT_TCL) constraints/cwe_slice.sdc))
+SLICE_REPORT_TCL = $(SLICE_FLOW)/sram_clock.tcl $(SLICE_FLOW)/reports.tcl flow/common/reports.tcl
+$(eval $(call layout_step,SLICE,4_1_cts,3_place.odb 3_place.sdc,$(SLICE_BACKEND) \
+	$(SLICE_FLOW)/post_cts.tcl flow/common/tree_repair.tcl $(SLICE_REPORT_TCL) constraints/cwe_slice.sdc))
 $(SLICE_RESULTS)/4_cts.sdc: $(SLICE_RESULTS)/4_1_cts.odb ;
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/4_1_cts.odb
 	$(ORFS_SLICE) do-4_cts
 
 # routing
-$(eval $(call slice_step,5_1_grt,4_cts.odb 4_cts.sdc,$(SLICE_BACKEND) $(SLICE_FLOW)/post_grt.tcl \
+$(eval $(call layout_step,SLICE,5_1_grt,4_cts.odb 4_cts.sdc,$(SLICE_BACKEND) $(SLICE_FLOW)/post_grt.tcl \
 	$(SLICE_REPORT_TCL)))
 $(SLICE_RESULTS)/5_1_grt.sdc: $(SLICE_RESULTS)/5_1_grt.odb ;
-$(eval $(call slice_step,5_2_route,5_1_grt.odb 5_1_grt.sdc,$(SLICE_BACKEND)))
-$(eval $(call slice_step,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(SLICE_BACKEND)))
+$(eval $(call layout_step,SLICE,5_2_route,5_1_grt.odb 5_1_grt.sdc,$(SLICE_BACKEND)))
+$(eval $(call layout_step,SLICE,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(SLICE_BACKEND)))
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_3_fillcell.odb
 	$(ORFS_SLICE) do-5_route do-5_route.sdc
 $(SLICE_RESULTS)/5_route.sdc: $(SLICE_RESULTS)/5_route.odb ;
 
 # final database, DEF, netlist and parasitics, then the GDS
-$(eval $(call slice_stamp,6_final,5_route.odb 5_route.sdc,$(SLICE_BACKEND)))
+$(eval $(call layout_stamp,SLICE,6_final,5_route.odb 5_route.sdc,$(SLICE_BACKEND),$(LAYOUT_DONT_USE)))
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_STAMPS)/6_final.inputs
 	$(ORFS_SLICE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef: \
@@ -163,15 +135,15 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
 # CORNERS on the command line leaves a session one corner's libraries.
 SLICE_VIEWS := $(SLICE_WORK)/views
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/cwe_slice/base
-$(eval $(call slice_stamp,views,6_final.odb 6_final.spef,$(SLICE_BACKEND) flow/common/block_views.tcl \
-	constraints/cwe_slice.sdc))
+$(eval $(call layout_stamp,SLICE,views,6_final.odb 6_final.spef,$(SLICE_BACKEND) flow/common/block_views.tcl \
+	constraints/cwe_slice.sdc,$(LAYOUT_DONT_USE)))
 $(SLICE_VIEWS)/cwe_slice_%.lib: $(SLICE_STAMPS)/views.inputs
 	$(ORFS_SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/block_views.tcl RUN_LOG_NAME_STEM=7_views_$* \
 		CORNERS=$* VIEWS_DIR=$(SLICE_VIEWS) BLOCK_LEF=$(if $(filter slow,$*),1,0)
 $(SLICE_VIEWS)/cwe_slice.lef: $(SLICE_VIEWS)/cwe_slice_slow.lib ;
 
-$(eval $(call slice_stamp,timing,6_final.odb 6_final.spef,$(SLICE_BACKEND) \
-	$(SLICE_FLOW)/final_timing.tcl $(SLICE_REPORT_TCL) constraints/cwe_slice.sdc))
+$(eval $(call layout_stamp,SLICE,timing,6_final.odb 6_final.spef,$(SLICE_BACKEND) \
+	$(SLICE_FLOW)/final_timing.tcl $(SLICE_REPORT_TCL) constraints/cwe_slice.sdc,$(LAYOUT_DONT_USE)))
 $(SLICE_REPORTS)/7_timing_%.rpt: $(SLICE_STAMPS)/timing.inputs
 	$(ORFS_SLICE) run RUN_SCRIPT=$(ROOT)/$(SLICE_FLOW)/final_timing.tcl RUN_LOG_NAME_STEM=7_timing_$* \
 		SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*))
@@ -210,6 +182,7 @@ picture-slice: $(SLICE_PICTURE)
 
 # other levels
 -include flow/top/top.mk
+include flow/common/picture.mk
 include flow/ci.mk
 include flow/common/shift_power.mk
 include flow/top/flat.mk

@@ -1,4 +1,4 @@
-# Top level: floorplan, scan, power grid, early drop analysis, placement and its picture,
+# Top level: floorplan, scan, power grid, early drop analysis, placement,
 # then clock tree, routing, GDS and the timing of both modes
 #
 # Each stage runs alone through its do- target, and only when the digest of its inputs
@@ -28,41 +28,21 @@ SLICE_FAST_LIB ?= $(SLICE_VIEWS)/cwe_slice_fast.lib
 SLICE_GDS ?= $(abspath $(BUILD))/slice/results/asap7/cwe_slice/base/6_final.gds
 TOP_LIMITS := $(TOP_ROOT)/signoff/cwe_top.limits.toml
 
-ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
+TOP_CONFIG = $(TOP_FLOW)/config.mk
+TOP_ORFS_VARIABLES = NUM_CORES=$(NUM_CORES) \
 	TOP_NETLIST_FILE=$(abspath $(TOP_NETLIST)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
 	TOP_SLICE_LEF=$(abspath $(SLICE_LEF)) TOP_SLICE_SLOW_LIB=$(abspath $(SLICE_SLOW_LIB)) \
-	TOP_SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB)) TOP_SLICE_GDS=$(abspath $(SLICE_GDS)) \
-	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(FLOW_TOOLS) \
-	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
-
-# $(call top_digest,FILES,WORDS) writes the stamp $@, touching it only for new content
-top_digest = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
-	{ cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+	TOP_SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB)) TOP_SLICE_GDS=$(abspath $(SLICE_GDS))
+ORFS_TOP = $(call orfs,TOP)
 
 # read by every stage
 TOP_COMMON = $(TOP_FLOW)/config.mk $(TOP_FLOW)/rc.tcl $(TOP_WORK)/floorplan.mk $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+TOP_GENERATED = $(TOP_WORK)/floorplan.mk
 
-# $(call top_step,STEP,UPSTREAM FILES,OWN INPUTS)
-define top_step
-$(TOP_STAMPS)/$(1).inputs: FORCE | $(addprefix $(TOP_RESULTS)/,$(2)) $(TOP_WORK)/floorplan.mk
-	@$$(call top_digest,$(addprefix $(TOP_RESULTS)/,$(2)) $(TOP_COMMON) $(3),$(LAYOUT_DONT_USE))
-
-$(TOP_RESULTS)/$(1).odb: $(TOP_STAMPS)/$(1).inputs
-	$$(ORFS_TOP) do-$(1)
-endef
-
-.PHONY: FORCE floorplan-top place-top ir-early-top picture-top
+.PHONY: FORCE floorplan-top place-top ir-early-top
 FORCE:
 
-# the netlist and constraints, copied only when their content differs
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
-	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
-
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
-	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
+$(eval $(call layout_inputs,TOP,$(TOP_NETLIST),$(TOP_SDC)))
 
 # outline and floorplan script from the slice abstract
 $(TOP_WORK)/floorplan.mk $(TOP_WORK)/floorplan.tcl &: $(SLICE_LEF) $(TOP_FLOW)/floorplan.py $(TOP_ROOT)/rtl/cwe_pkg.sv
@@ -70,18 +50,18 @@ $(TOP_WORK)/floorplan.mk $(TOP_WORK)/floorplan.tcl &: $(SLICE_LEF) $(TOP_FLOW)/f
 	  --tcl $(TOP_WORK)/floorplan.tcl --mk $(TOP_WORK)/floorplan.mk
 	@touch $(TOP_WORK)/floorplan.mk $(TOP_WORK)/floorplan.tcl
 
-$(eval $(call top_step,1_synth,1_2_yosys.v 1_2_yosys.sdc,))
-$(eval $(call top_step,2_1_floorplan,1_synth.odb 1_synth.sdc,$(TOP_WORK)/floorplan.tcl $(TOP_FLOW)/floorplan_util.tcl \
+$(eval $(call layout_step,TOP,1_synth,1_2_yosys.v 1_2_yosys.sdc,))
+$(eval $(call layout_step,TOP,2_1_floorplan,1_synth.odb 1_synth.sdc,$(TOP_WORK)/floorplan.tcl $(TOP_FLOW)/floorplan_util.tcl \
 	$(TOP_FLOW)/post_floorplan.tcl $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOP_SDC)))
-$(eval $(call top_step,2_2_floorplan_macro,2_1_floorplan.odb 2_1_floorplan.sdc,))
-$(eval $(call top_step,2_3_floorplan_tapcell,2_2_floorplan_macro.odb 2_1_floorplan.sdc,$(TOP_FLOW)/tapcell.tcl))
-$(eval $(call top_step,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb 2_1_floorplan.sdc,$(TOP_FLOW)/pdn.tcl))
-$(eval $(call top_step,3_1_place_gp_skip_io,2_floorplan.odb 2_floorplan.sdc,$(TOP_FLOW)/stitch.tcl \
+$(eval $(call layout_step,TOP,2_2_floorplan_macro,2_1_floorplan.odb 2_1_floorplan.sdc,))
+$(eval $(call layout_step,TOP,2_3_floorplan_tapcell,2_2_floorplan_macro.odb 2_1_floorplan.sdc,$(TOP_FLOW)/tapcell.tcl))
+$(eval $(call layout_step,TOP,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb 2_1_floorplan.sdc,$(TOP_FLOW)/pdn.tcl))
+$(eval $(call layout_step,TOP,3_1_place_gp_skip_io,2_floorplan.odb 2_floorplan.sdc,$(TOP_FLOW)/stitch.tcl \
 	$(TOP_ROOT)/flow/common/scan_stitch.tcl))
-$(eval $(call top_step,3_2_place_iop,3_1_place_gp_skip_io.odb 2_floorplan.sdc,))
-$(eval $(call top_step,3_3_place_gp,3_2_place_iop.odb 2_floorplan.sdc,))
-$(eval $(call top_step,3_4_place_resized,3_3_place_gp.odb 2_floorplan.sdc,))
-$(eval $(call top_step,3_5_place_dp,3_4_place_resized.odb 2_floorplan.sdc,$(TOP_FLOW)/post_place.tcl \
+$(eval $(call layout_step,TOP,3_2_place_iop,3_1_place_gp_skip_io.odb 2_floorplan.sdc,))
+$(eval $(call layout_step,TOP,3_3_place_gp,3_2_place_iop.odb 2_floorplan.sdc,))
+$(eval $(call layout_step,TOP,3_4_place_resized,3_3_place_gp.odb 2_floorplan.sdc,))
+$(eval $(call layout_step,TOP,3_5_place_dp,3_4_place_resized.odb 2_floorplan.sdc,$(TOP_FLOW)/post_place.tcl \
 	$(TOP_FLOW)/chains.tcl))
 
 # constraints that a step writes beside its database
@@ -104,18 +84,6 @@ $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def
 
-# picture of the placed top, about 900 pixels wide
-OPENROAD ?= openroad
-TOP_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-
-$(TOP_WORK)/cwe_top_placed.png: $(TOP_RESULTS)/3_place.def $(TOP_FLOW)/picture.tcl $(SLICE_LEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_KIT_LEFS) $(abspath $(SLICE_LEF))" PICTURE_DEF=$< \
-	  PICTURE_PNG=$@ PICTURE_WIDTH=900 $(OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl > $(TOP_WORK)/picture.log 2>&1
-	@test -s $@
-
-picture-top: $(TOP_WORK)/cwe_top_placed.png
 
 # Drop at the estimated workload on the first floorplan, fed only at the bumps. The DEF
 # carries the grid to the bump script; the report says pass only within the top's limit.
@@ -124,7 +92,7 @@ $(TOP_RESULTS)/2_floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
 	mv $(TOP_RESULTS)/2_floorplan.odb.def $@
 
 $(TOP_STAMPS)/ir_early.inputs: FORCE | $(TOP_RESULTS)/2_floorplan.def
-	@$(call top_digest,$(TOP_RESULTS)/2_floorplan.def $(TOP_FLOW)/bumps.py $(TOP_FLOW)/ir_early.tcl $(TOP_LIMITS),)
+	@$(call digest,$(TOP_RESULTS)/2_floorplan.def $(TOP_FLOW)/bumps.py $(TOP_FLOW)/ir_early.tcl $(TOP_LIMITS),)
 
 $(TOP_REPORTS)/ir_early.rpt: $(TOP_STAMPS)/ir_early.inputs
 	python3 $(TOP_FLOW)/bumps.py --def $(TOP_RESULTS)/2_floorplan.def --toml $(TOP_WORK)/bumps.toml \
@@ -140,28 +108,28 @@ ir-early-top: $(TOP_REPORTS)/ir_early.rpt
 
 # ------------------------------------------------------------ clock tree to GDS
 
-TOP_BACKEND = $(TOP_FLOW)/backend.mk $(TOP_FLOW)/reports.tcl $(TOP_FLOW)/clock_align.tcl
+TOP_BACKEND = $(TOP_FLOW)/backend.mk $(TOP_FLOW)/reports.tcl $(TOP_FLOW)/clock_align.tcl \
+	$(TOP_ROOT)/flow/common/reports.tcl $(TOP_ROOT)/flow/common/tree_repair.tcl
 $(TOP_RESULTS)/3_place.sdc: $(TOP_RESULTS)/3_place.odb ;
 
 # clock tree and repair against it
-$(eval $(call top_step,4_1_cts,3_place.odb 3_place.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_cts.tcl $(TOP_SDC)))
+$(eval $(call layout_step,TOP,4_1_cts,3_place.odb 3_place.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_cts.tcl $(TOP_SDC)))
 $(TOP_RESULTS)/4_cts.sdc: $(TOP_RESULTS)/4_1_cts.odb ;
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb
 	$(ORFS_TOP) do-4_cts
 
 # routing, judged at global route before the detailed router starts
-$(eval $(call top_step,5_1_grt,4_cts.odb 4_cts.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_grt.tcl))
+$(eval $(call layout_step,TOP,5_1_grt,4_cts.odb 4_cts.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_grt.tcl))
 $(TOP_RESULTS)/5_1_grt.sdc: $(TOP_RESULTS)/5_1_grt.odb ;
-$(eval $(call top_step,5_2_route,5_1_grt.odb 5_1_grt.sdc,$(TOP_BACKEND)))
-$(eval $(call top_step,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(TOP_BACKEND) $(ROUTER_ROUTED_REPAIR)))
+$(eval $(call layout_step,TOP,5_2_route,5_1_grt.odb 5_1_grt.sdc,$(TOP_BACKEND)))
+$(eval $(call layout_step,TOP,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(TOP_BACKEND) $(ROUTER_ROUTED_REPAIR)))
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(ORFS_TOP) do-5_route do-5_route.sdc
 $(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_route.odb ;
 
 # final database, DEF, netlist and parasitics, then the GDS with the slices'
-$(TOP_STAMPS)/6_final.inputs: FORCE | $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
-	@$(call top_digest,$(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc) $(TOP_COMMON) $(TOP_BACKEND),)
+$(eval $(call layout_stamp,TOP,6_final,5_route.odb 5_route.sdc,$(TOP_BACKEND),))
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/6_final.inputs
 	$(ORFS_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.odb ;
@@ -170,11 +138,9 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(SLICE_GDS)
 
 # Timing of each mode at each corner, one corner a session, on the tree's
 # placement estimate and on the final parasitics
-$(TOP_STAMPS)/timing_4_cts.inputs: FORCE | $(TOP_RESULTS)/4_cts.odb
-	@$(call top_digest,$(TOP_RESULTS)/4_cts.odb $(TOP_COMMON) $(TOP_BACKEND) $(TOP_FLOW)/mode_timing.tcl $(TOP_SDC),)
-$(TOP_STAMPS)/timing_6_final.inputs: FORCE | $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
-	@$(call top_digest,$(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.spef) $(TOP_COMMON) $(TOP_BACKEND) \
-	  $(TOP_FLOW)/mode_timing.tcl $(TOP_SDC),)
+$(eval $(call layout_stamp,TOP,timing_4_cts,4_cts.odb,$(TOP_BACKEND) $(TOP_FLOW)/mode_timing.tcl $(TOP_SDC),))
+$(eval $(call layout_stamp,TOP,timing_6_final,6_final.odb 6_final.spef,$(TOP_BACKEND) \
+	$(TOP_FLOW)/mode_timing.tcl $(TOP_SDC),))
 
 # $(call top_timing,STAGE,MODE,CORNER)
 define top_timing
@@ -196,13 +162,3 @@ timing-top: $(call top_timing_files,6_final)
 	@grep -H "setup WNS" $^
 top: gds-top timing-top
 
-# picture of the routed top, for the README
-$(TOP_WORK)/cwe_top_routed.png: $(TOP_RESULTS)/6_final.def $(TOP_ROOT)/flow/common/picture.tcl $(SLICE_LEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_KIT_LEFS) $(abspath $(SLICE_LEF))" PICTURE_DEF=$< \
-	  PICTURE_PNG=$@ PICTURE_WIDTH=900 $(OPENROAD) -exit -no_splash $(TOP_ROOT)/flow/common/picture.tcl \
-	  > $(TOP_WORK)/picture_routed.log 2>&1
-	@test -s $@
-
-.PHONY: picture-top-routed
-picture-top-routed: $(TOP_WORK)/cwe_top_routed.png
-	cp $< doc/cwe_top_routed.png
