@@ -59,22 +59,18 @@ def plan(width, height, channel, spine, edge_x, edge_y, core_margin, columns, ha
     }
 
 
-# Recon pipe: the two stages split the die width in proportion to the time that each leg has
-# for its wire, from the 450 ps budgets at the west and east edges and the full cycle between
-PERIOD = 1000
-UNCERTAINTY = 30
-RECON_BUDGET = 450
-REGISTER_SETUP = 20
-REGISTER_OUTPUT = 45
-RECON_REGION = 16.0
+# Recon pipe. The wire from a port to its stage can only be repeated in the spine and the edge
+# strips, and the port pins spread over 123 um of their edge, so the legs at the ports, with 475 to
+# 500 ps, are kept short. The leg between the stages has the full cycle less the register times,
+# about 905 ps for some 380 um of repeated wire in the spine. Each stage's region spans the spine's
+# height and is wide enough to keep its registers at about a fifth of the rows.
+RECON_REGION = 40.0
 
 
-def recon_stages(die_x):
-    west = PERIOD - RECON_BUDGET - UNCERTAINTY - REGISTER_SETUP
-    middle = PERIOD - UNCERTAINTY - REGISTER_OUTPUT - REGISTER_SETUP
-    east = PERIOD - RECON_BUDGET - UNCERTAINTY - REGISTER_OUTPUT
-    total = west + middle + east
-    return die_x * west / total, die_x * (west + middle) / total
+def recon_stages(floor):
+    west = floor["left"] + RECON_REGION / 2
+    east = floor["die"][0] - floor["left"] - RECON_REGION / 2
+    return west, east
 
 
 def tcl(floor, sizes):
@@ -119,9 +115,9 @@ def tcl(floor, sizes):
     lines.append(f"place_ports_around south M7 {channel_middle[-1]:.3f} 4 {{s_axi_*}}")
     lines += ["", "check_ports_placed", ""]
 
-    lines += ["# Recon stages in the spine, each in a region of its own (x from the port budgets)"]
+    lines += ["# Recon stages in the spine, each in a region of its own at an end of it"]
     low, high = bottom + height + floor["halo"], north - floor["halo"]
-    for name, centre in zip(("recon_middle", "recon_out"), recon_stages(die_x)):
+    for name, centre in zip(("recon_middle", "recon_out"), recon_stages(floor)):
         lines.append(f"place_in_region {name} {{u_recon_pipe.{name}*}} "
                      f"{centre - RECON_REGION / 2:.3f} {low:.3f} {centre + RECON_REGION / 2:.3f} {high:.3f}")
     lines.append("")
@@ -176,7 +172,7 @@ def main():
           f"channel {floor['channel']:.3f} um, spine {floor['spine']:.3f} um")
     for index, x, y, orientation in floor["slices"]:
         print(f"u_slice{index} at ({x:.3f}, {y:.3f}) {orientation}")
-    print("recon stages at x = " + ", ".join(f"{centre:.1f}" for centre in recon_stages(die_x)) + " um")
+    print("recon stages at x = " + ", ".join(f"{centre:.1f}" for centre in recon_stages(floor)) + " um")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 # Constraints against the built tree, the AXI-domain tree aligned, then repair
-# at both corners in func mode
+# at both corners in both modes
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 source [file join [file dirname [info script]] clock_align.tcl]
 source [file join [file dirname [info script]] ../common/tree_repair.tcl]
 
@@ -21,6 +22,9 @@ source $::env(TOP_FLOW_DIR)/../common/scan_stitch.tcl
 scan_order_by_leaf $::env(SCAN_CHAIN_FILE) u_test_clocks.* u_test_clocks.g_group* u_reset_pipe.*
 check_chains $::env(SCAN_CHAIN_FILE)
 
+# shift beside func from here on, so that hold is repaired in both
+modes_load estimate_parasitics -placement
+
 # limits with margin, then setup
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
@@ -28,4 +32,4 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 # Hold alone with the hold buffers. Freed for setup repair as well, they
 # served there as slow buffers on long wires.
 tree_repair $::env(TOP_CTS_HOLD_MARGIN) -hold
-top_report $::env(REPORTS_DIR)/4_cts_timing.rpt func
+modes_report $::env(REPORTS_DIR)/4_cts_timing.rpt

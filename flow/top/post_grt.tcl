@@ -1,6 +1,8 @@
-# Repair on the global routes, then the changed nets routed again
+# Repair on the global routes in both modes, then the changed nets routed again
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
+modes_load estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose {*}$::env(TOP_GRT_REPAIR_ARGS)
@@ -28,4 +30,4 @@ utl::info FLW 951 "[llength $held] clock cells and registers held in place"
 check_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
-top_report $::env(REPORTS_DIR)/5_1_grt_timing.rpt func
+modes_report $::env(REPORTS_DIR)/5_1_grt_timing.rpt
