@@ -185,4 +185,5 @@ picture-slice: $(SLICE_PICTURE)
 include flow/common/picture.mk
 include flow/ci.mk
 include flow/common/shift_power.mk
+include flow/handoff.mk
 include flow/top/flat.mk

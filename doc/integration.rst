@@ -72,20 +72,75 @@ set by the registers at its pins.
 Hand-off views
 --------------
 
-The Makefile's hand-off target writes these views of ``cwe_top``.
+``make handoff`` collects the views of both levels from the finished
+layouts into ``build/handoff/cwe_slice`` and ``build/handoff/cwe_top``,
+with ``MANIFEST.rst`` and ``SHA256SUMS`` beside them. The manifest names
+every file with its source, size and checksum, the run (``HANDOFF_RUN``,
+``unnamed`` when not set) and the commit, and marks the files whose
+figures rest on the SRAM's typical view.
 
-=======================  ==================================================
-view                     contents
-=======================  ==================================================
-GDS                      merged layout of the top and the eight slices
-LEF                      abstract with pins and obstructions
-Liberty                  timing model, one file for each corner
-netlist                  gate-level Verilog with the scan chains stitched
-SPEF                     parasitics of the routed layout
-SDC                      constraints, one file for each mode (func, shift)
-scan chain definitions   group, length and flop order of every chain
-IR reports               static drop for the functional and shift workloads
-=======================  ==================================================
+The target runs no layout step. It needs the finished layouts and the
+slice's views (``make gds-slice views-slice gds-top``), the slice's
+shift-power estimate (``make shift-power-slice``) and the sign-off runs
+``cwe_slice``, ``cwe_top`` and ``cwe_top-shift`` on those same layouts. If
+an input is missing, or was made from another layout or with other slice
+constraints, the target stops before anything is copied and an earlier
+hand-off stays as it was. It writes the top's timing views, the slice's
+shift-mode views and the constraints itself, in ``build/handoff_work``,
+which took about a minute on four cores.
+
+In the table, ``D`` stands for ``cwe_slice`` or ``cwe_top``, ``C`` for the
+corner (``slow``, ``typ``, ``fast``), ``M`` for the mode (``func``,
+``shift``) and ``N`` for the supply net (``VDD``, ``VSS``).
+
+===============================  ================================================
+file                             contents
+===============================  ================================================
+``D.gds``                        layout, for the top merged with the eight slices
+``D_gds.txt``                    cells of the GDS, and for the top the check
+                                 that its slices equal the slice's own GDS
+``D.lef``                        abstract with pins and obstructions
+``D_C.lib``                      timing model of the functional mode
+``cwe_slice_shift_C.lib``        timing model of the slice in shift
+``D.v``                          gate-level netlist with the scan chains
+                                 stitched, in the top with ``cwe_slice`` cells
+``D_C.spef``                     parasitics of the routed layout
+``D_M.sdc``                      constraints of each mode
+``D_chains.txt``                 group, clocks, scan ports, length and flop
+                                 order of every chain
+``D_ir_func_N.log``              sign-off's static drop for the functional
+                                 workload
+``cwe_top_ir_shift_N.log``       sign-off's static drop for the shift workload
+``cwe_slice_shift_power.rpt``    the slice's shift power and drop
+===============================  ================================================
+
+The top's views are written from the routed top with the slices' own
+views loaded, one corner a session, as the slice's are. The constraints
+are written by the timer after it has read ``constraints/cwe_slice.sdc``
+or ``constraints/cwe_top.sdc`` with ``SIGNOFF_MODE`` set, on the final
+parasitics at the slow corner. We hand these off rather than the source
+files because the source files take their port budgets from the layout's
+mean clock arrival through sign-off's helper, while the written files name
+the reference pins outright and need nothing else. ``HANDOFF_SLICE_SDC``
+and ``HANDOFF_TOP_SDC`` point the target at other copies of the
+constraints.
+
+Some of these views are not what their names suggest at first sight:
+
+- The kit's extraction rules have one RC corner, so the three SPEF files
+  of a level are one extraction, linked under each corner's name.
+- A timing model holds no clock period, so the slice's shift-mode models
+  come out nearly the same as its functional ones.
+- The SRAMs in the GDS are empty cells, because the kit has no layout for
+  ``fakeram7_128x64``.
+- Sign-off refuses the slice's shift workload, so
+  ``cwe_slice_shift_power.rpt`` is the project's own vectorless estimate.
+- Every Liberty model and every drop report rests on the SRAM's typical
+  view (see Power), so their figures are estimates.
+
+The chain files are traced through the handed-off netlists link by link,
+and the top's lists each slice chain under the top's own scan ports with
+the slice instance's flop names.
 
 Scan
 ----
