@@ -124,8 +124,8 @@ if {$mode eq "func"} {
   # gates. In shift every such flop takes its scan input and every gate is held open by its test
   # enable, both from the slice's scan_en, so no slice register captures them. The slices' timing
   # views come from the functional mode and keep these checks, so they are cut here. The
-  # testbench assertion slice_scan_enable_in_shift checks that scan_en is high at every slice
-  # clock edge of a shift.
+  # assertion slice_scan_enable_in_shift in cwe_test_clocks checks that scan_en is high at every
+  # slice clock edge of a shift.
   set_false_path -to [get_pins {u_slice*/pred_valid u_slice*/pred_data* u_slice*/wt_* u_slice*/cost_ready u_slice*/rst_n}]
 }
 

@@ -170,4 +170,9 @@ module cwe_test_clocks
     scan_enable[SLICES] && $stable(scan_enable[SLICES]) && group_clock != '0
     |=> group_clock == $past({group_clock[GROUPS-2:0], group_clock[GROUPS-1]}));
 
+  // The shift mode's timing cuts the slices' functional inputs, which holds only while every group
+  // clock edge of a shift finds each slice's scan enable high.
+  slice_scan_enable_in_shift: assert property (@(negedge clk) disable iff (!rst_n || !sequencer_reset_n)
+    group_clock != '0 && $past(shift_mode) |-> $past(scan_enable[SLICES-1:0]) == '1);
+
 endmodule

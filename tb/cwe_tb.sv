@@ -93,14 +93,13 @@ module cwe_tb;
     end
   end
 
-  // Every assertion, the design's and the bench's, judges state that means
-  // nothing before the first reset has acted (unknown or random start), so
-  // they wait for it.
+  // The design's assertions judge its state, which means nothing before the
+  // first reset has acted (unknown or random start), so they wait for it.
   initial begin
-    $assertoff(0, cwe_tb);
+    $assertoff(0, dut);
     @(posedge bus.clk);
     while (bench == null || !bench.core_armed || !bench.axi_armed) @(posedge bus.clk);
-    $asserton(0, cwe_tb);
+    $asserton(0, dut);
   end
 
   initial begin
@@ -125,59 +124,4 @@ module cwe_tb;
     $error("watchdog");
     $finish;
   end
-
-  // Shift window at the ports
-  //
-  // shift_window, as sampled at an edge, tells whether that edge is inside a
-  // shift. The sequencer registers scan_en and changes mode only after three
-  // edges without a change, and its copy of rst_n lags the port by two edges.
-  // Six edges with both high therefore put it in shift even just after a
-  // reset or an exit, and the first group 0 pulse is the sixth edge after
-  // scan_en rose. Once scan_en falls, shift ends at the next group 3 pulse,
-  // every fourth edge from the ninth after the rise. A rise or a reset in
-  // that tail closes the window at once, because the group order is then
-  // unknown at the ports. This block stays after the bench's processes,
-  // because one declared ahead of them changes their random seeds.
-  logic [5:0] ports_high = '0;
-  logic scan_en_last = 1'b0;
-  logic [1:0] scan_phase = '0;
-  logic shift_window = 1'b0;
-
-  always @(posedge bus.clk) begin
-    logic [5:0] high;
-    logic [1:0] phase;
-    logic tail;
-    high = {ports_high[4:0], scan_en_in === 1'b1 && rst_n_in === 1'b1};
-    phase = scan_en_in === 1'b1 && !scan_en_last ? 2'd0 : scan_phase + 2'd1;
-    tail = scan_en_in === 1'b0 && rst_n_in === 1'b1 && !(phase == 2'd1 && !scan_en_last);
-    ports_high <= high;
-    scan_en_last <= scan_en_in === 1'b1;
-    scan_phase <= phase;
-    shift_window <= &high || (shift_window && tail);
-  end
-
-  // Shift timing cuts the slices' functional inputs (pred_valid, pred_data,
-  // the weights, cost_ready and rst_n), which holds only while every slice
-  // clock edge in shift finds that slice's scan_en high. The pins are ports
-  // of the slice instances, so the check also runs on netlists.
-  property slice_scan_enable_in_shift(logic slice_clock, logic slice_scan_enable);
-    @(posedge slice_clock) shift_window |-> slice_scan_enable;
-  endproperty
-
-  slice_scan_enable_in_shift_0: assert property (slice_scan_enable_in_shift(dut.u_slice0.clk, dut.u_slice0.scan_en))
-    else $error("u_slice0 clocked in shift with scan_en low");
-  slice_scan_enable_in_shift_1: assert property (slice_scan_enable_in_shift(dut.u_slice1.clk, dut.u_slice1.scan_en))
-    else $error("u_slice1 clocked in shift with scan_en low");
-  slice_scan_enable_in_shift_2: assert property (slice_scan_enable_in_shift(dut.u_slice2.clk, dut.u_slice2.scan_en))
-    else $error("u_slice2 clocked in shift with scan_en low");
-  slice_scan_enable_in_shift_3: assert property (slice_scan_enable_in_shift(dut.u_slice3.clk, dut.u_slice3.scan_en))
-    else $error("u_slice3 clocked in shift with scan_en low");
-  slice_scan_enable_in_shift_4: assert property (slice_scan_enable_in_shift(dut.u_slice4.clk, dut.u_slice4.scan_en))
-    else $error("u_slice4 clocked in shift with scan_en low");
-  slice_scan_enable_in_shift_5: assert property (slice_scan_enable_in_shift(dut.u_slice5.clk, dut.u_slice5.scan_en))
-    else $error("u_slice5 clocked in shift with scan_en low");
-  slice_scan_enable_in_shift_6: assert property (slice_scan_enable_in_shift(dut.u_slice6.clk, dut.u_slice6.scan_en))
-    else $error("u_slice6 clocked in shift with scan_en low");
-  slice_scan_enable_in_shift_7: assert property (slice_scan_enable_in_shift(dut.u_slice7.clk, dut.u_slice7.scan_en))
-    else $error("u_slice7 clocked in shift with scan_en low");
 endmodule
