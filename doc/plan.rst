@@ -377,7 +377,7 @@ first synthesis and are updated there.
    * - columns
      - column c holds slices 2c and 2c+1, with channels of at most 12 um between columns
    * - spine
-     - about 27 um between the rows: evaluator at the centre, recon stages at one and two thirds of the width, result, AXI and test logic near the south channels
+     - about 27 um between the rows: evaluator at the centre, recon stages where the placer puts them (see below), result, AXI and test logic near the south channels
 
 Inside a slice the data flows from its outer edge to its inner edge:
 prediction pins on the outer edge, ingress and residual former, the six
@@ -391,6 +391,27 @@ The first top floorplan has a die of 425.5 x 234.4 um (1.82 : 1), slice
 columns at x = 4.3, 110.6, 216.9 and 323.1 um, channels of 8.3 um without
 rows, and a spine of 27.3 um. Thin strips of rows along the north and south
 edges keep the port buffers near their pins.
+
+The north edge carries the eight prediction ports west to east in slice
+order, each port as one group of 262 pins over half of its column: port 2c
+over the west half of column c and port 2c + 1 over the east half. A port
+keeps the order of the pins that it reaches, so its wires fan in without
+crossing.
+
+The recon bus has two register stages and three legs: from the west edge to
+the first stage, between the stages, and from the second stage to the east
+edge. A leg has the cycle less the 30 ps of uncertainty, the 450 ps budget
+where it meets a port, and the register times that fall in it (20 ps of
+setup, 45 ps from clock to output), which gives 500 ps, 905 ps and 475 ps.
+The timing-driven placer places the stages. Two sets of regions were
+tried and dropped. Regions in the proportion of the three budgets, at
+x = 113 and 318 um (run T12), left the port legs to cross up to 110 um of
+slice and 60 um of the edge unrepeated, and ``recon_out`` missed setup by
+247 ps at global route, with three times the routing overflow of run T9.
+Regions of 40 um at the two ends of the spine (run T13) missed setup by
+464 ps after the clock tree, against 92 ps for the same flow without
+regions (run T14). In run T10 the placer's stages met both port budgets
+(``recon_out`` at +11.7 ps).
 
 Layers: slices use M1 to M5 and end their grid in M5 straps. The top routes
 signals to M7, runs M6 and M7 straps onto the slices' M5, and uses M8 and M9

@@ -7,8 +7,8 @@ module cwe_recon_pipe
   output logic [RECON_BITS-1:0] recon_out
 );
 
-  // The two stages are placed at one and two thirds of the die width, so
-  // neither may be merged with other logic or given a reset.
+  // The two stages are placed by the timing-driven placer, so neither may
+  // be merged with other logic or given a reset.
   logic [RECON_BITS-1:0] recon_middle;
 
   always_ff @(posedge clk) begin

@@ -160,7 +160,7 @@ proc align_shift_tap {cell} {
   set from [$gate getLocation]
   set to [$mux getLocation]
   set length [ord::dbu_to_microns [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]]
-  set count [expr {max(1, int($length / 100.0))}]
+  set count [expr {max(1, int(ceil($length / 100.0)))}]
   for {set step $count} {$step >= 1} {incr step -1} {
     set share [expr {double($step) / $count}]
     set x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]

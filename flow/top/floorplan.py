@@ -33,7 +33,7 @@ def slice_size(lef):
     return float(size.group(1)), float(size.group(2))
 
 
-def plan(width, height, channel, spine, edge_x, edge_y, core_margin, columns, halo=2.0):
+def plan(width, height, channel, spine, edge_x, edge_y, core_margin, columns):
     # Columns keep the slice pins on the M5 tracks, so the column pitch is rounded up to that grid
     pitch_x = snap(width + channel, SLICE_GRID_X, math.ceil)
     left = snap(edge_x, SLICE_GRID_X, math.ceil)
@@ -55,22 +55,8 @@ def plan(width, height, channel, spine, edge_x, edge_y, core_margin, columns, ha
         "die": (die_x, die_y), "core": core, "slices": slices,
         "channel": round(pitch_x - width, 3), "spine": round(north - bottom - height, 3),
         "pitch_x": pitch_x, "left": left, "bottom": bottom, "north": north,
-        "width": width, "height": height, "columns": columns, "halo": halo,
+        "width": width, "height": height, "columns": columns,
     }
-
-
-# Recon pipe. The wire from a port to its stage can only be repeated in the spine and the edge
-# strips, and the port pins spread over 123 um of their edge, so the legs at the ports, with 475 to
-# 500 ps, are kept short. The leg between the stages has the full cycle less the register times,
-# about 905 ps for some 380 um of repeated wire in the spine. Each stage's region spans the spine's
-# height and is wide enough to keep its registers at about a fifth of the rows.
-RECON_REGION = 40.0
-
-
-def recon_stages(floor):
-    west = floor["left"] + RECON_REGION / 2
-    east = floor["die"][0] - floor["left"] - RECON_REGION / 2
-    return west, east
 
 
 def tcl(floor, sizes):
@@ -114,13 +100,6 @@ def tcl(floor, sizes):
                  f"{{clk axi_clk rst_n axi_rst_n scan_en {top_chains}}}")
     lines.append(f"place_ports_around south M7 {channel_middle[-1]:.3f} 4 {{s_axi_*}}")
     lines += ["", "check_ports_placed", ""]
-
-    lines += ["# Recon stages in the spine, each in a region of its own at an end of it"]
-    low, high = bottom + height + floor["halo"], north - floor["halo"]
-    for name, centre in zip(("recon_middle", "recon_out"), recon_stages(floor)):
-        lines.append(f"place_in_region {name} {{u_recon_pipe.{name}*}} "
-                     f"{centre - RECON_REGION / 2:.3f} {low:.3f} {centre + RECON_REGION / 2:.3f} {high:.3f}")
-    lines.append("")
     return "\n".join(lines)
 
 
@@ -172,7 +151,6 @@ def main():
           f"channel {floor['channel']:.3f} um, spine {floor['spine']:.3f} um")
     for index, x, y, orientation in floor["slices"]:
         print(f"u_slice{index} at ({x:.3f}, {y:.3f}) {orientation}")
-    print("recon stages at x = " + ", ".join(f"{centre:.1f}" for centre in recon_stages(floor)) + " um")
 
 
 if __name__ == "__main__":

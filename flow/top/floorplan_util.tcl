@@ -193,23 +193,3 @@ proc place_ports_in_span {edge layer patterns instance from to} {
   }
   puts "Placed [llength $wanted] ports on the $edge edge between $from and $to um over $instance"
 }
-
-# The instances that match a pattern, held by the placers inside a box (um)
-proc place_in_region {name pattern x1 y1 x2 y2} {
-  set block [ord::get_db_block]
-  set unit [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}] \
-    [expr {round($x2 * $unit)}] [expr {round($y2 * $unit)}]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr count
-    }
-  }
-  if {$count == 0} { error "region $name: no instance matches $pattern" }
-  puts "Region $name holds $count instances in ($x1 $y1) ($x2 $y2)"
-}
