@@ -161,6 +161,7 @@ proc align_shift_tap {cell} {
   set to [$mux getLocation]
   set length [ord::dbu_to_microns [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]]
   set count [expr {max(1, int(ceil($length / 100.0)))}]
+  set repeaters {}
   for {set step $count} {$step >= 1} {incr step -1} {
     set share [expr {double($step) / $count}]
     set x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
@@ -168,9 +169,10 @@ proc align_shift_tap {cell} {
     set repeater [insert_buffer -buffer_cell $cell -load_pins $pins \
       -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
       -buffer_name clkbuf_shift_tap_$step -net_name clknet_shift_tap_$step]
-    set_dont_touch $repeater
+    lappend repeaters $repeater
     set pins [get_pins -of_objects $repeater -filter "direction == input"]
   }
+  foreach repeater $repeaters { set_dont_touch $repeater }
   utl::info FLW 934 "clock align: [llength $taps] inputs of [$mux getName] moved to the output of [$gate getName],\
     [format %.0f $length] um away, through $count repeaters"
 }
