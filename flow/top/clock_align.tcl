@@ -153,26 +153,5 @@ proc align_shift_tap {cell} {
     -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
     -buffer_name clkbuf_shift_tap -net_name clknet_shift_tap]
   set_dont_touch $buffer
-
-  # The tap's wire runs from the group gate to the mux, 247 um in run T9, where its slew of
-  # 135 ps at FF slowed the wire and the mux by about 70 ps and put the AXI domain 89 ps after
-  # the core in shift. Buffers at the mux and every 100 um on the way keep the edge sharp.
-  set from [$gate getLocation]
-  set to [$mux getLocation]
-  set length [ord::dbu_to_microns [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]]
-  set count [expr {max(1, int(ceil($length / 100.0)))}]
-  set repeaters {}
-  for {set step $count} {$step >= 1} {incr step -1} {
-    set share [expr {double($step) / $count}]
-    set x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
-    set y [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]
-    set repeater [insert_buffer -buffer_cell $cell -load_pins $pins \
-      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
-      -buffer_name clkbuf_shift_tap_$step -net_name clknet_shift_tap_$step]
-    lappend repeaters $repeater
-    set pins [get_pins -of_objects $repeater -filter "direction == input"]
-  }
-  foreach repeater $repeaters { set_dont_touch $repeater }
-  utl::info FLW 934 "clock align: [llength $taps] inputs of [$mux getName] moved to the output of [$gate getName],\
-    [format %.0f $length] um away, through $count repeaters"
+  utl::info FLW 934 "clock align: [llength $taps] inputs of [$mux getName] moved to the output of [$gate getName]"
 }
