@@ -19,6 +19,7 @@ top_report $::env(REPORTS_DIR)/4_cts_aligned.rpt func
 # chains leaf by leaf, checked through any buffer
 source $::env(TOP_FLOW_DIR)/chains.tcl
 source $::env(TOP_FLOW_DIR)/../common/scan_stitch.tcl
+file copy -force [file rootname $::env(SCAN_CHAIN_FILE)]_placed.json $::env(SCAN_CHAIN_FILE)
 scan_order_by_leaf $::env(SCAN_CHAIN_FILE) u_test_clocks.* u_test_clocks.g_group* u_reset_pipe.*
 check_chains $::env(SCAN_CHAIN_FILE)
 

@@ -11,3 +11,7 @@ if {[all_pins_placed]} {
 source $::env(TOP_FLOW_DIR)/../common/scan_stitch.tcl
 scan_stitch $::env(SCAN_CHAIN_FILE) $::env(SCAN_MAX_CHAIN_LENGTH) scan_in scan_out \
   $::env(SCAN_FIRST_CHAIN) $::env(SCAN_CHAIN_COUNT)
+
+# The clock tree step reorders the chains in the chain file, so it starts from this copy each
+# time it runs.
+file copy -force $::env(SCAN_CHAIN_FILE) [file rootname $::env(SCAN_CHAIN_FILE)]_placed.json
