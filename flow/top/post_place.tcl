@@ -37,7 +37,7 @@ estimate_parasitics -placement
 
 # chains and scan enable, traced through any buffer that the repair put in
 source $::env(TOP_FLOW_DIR)/chains.tcl
-set lengths [check_chains $::env(SCAN_CHAIN_FILE)]
+set lengths [check_chains [file rootname $::env(SCAN_CHAIN_FILE)]_placed.json]
 set enables [check_scan_enable]
 
 # cells, their area against the rows, and the SLVT share
