@@ -5,7 +5,9 @@ The plan in the Antalya-CWE specification was reviewed against the
 requirements before design work started, by reviewers who had no part in it
 and were given only the requirements and the plan, each looking for one
 kind of fault (ordinary operation O, limits and mode changes L, budgets B).
-A second review of the plan added R1 and R2. The fix column gives the plan
+A second review of the plan added R1 and R2. A third, of the interface
+budgets, the grouped north edge and the placement of the recon stages, added
+C1 to C7. The fix column gives the plan
 as it now stands in the Antalya-CWE specification and the Antalya-CWE
 interface, and no requirement was eased to close a finding.
 
@@ -212,3 +214,65 @@ interface, and no requirement was eased to close a finding.
        with exactly one register set, and an
        RTL assertion that the active set never changes while a stage holds a
        request.
+   * - C1
+     - A south-row prediction wire runs 229 um down and up to 49 um across,
+       because the two ports of a column each take half of it over pins that
+       span the whole column: about 278 um, not the 235 um the plan gave. At
+       SS it takes 116 to 127 ps with BUFx12f repeaters, 154 to 165 ps with
+       BUFx8 and 191 to 197 ps with BUFx4, against the top's 200 ps.
+     - minor
+     - The plan states the length and the least repeater size (specification,
+       section Interface budgets).
+     - Top sign-off slack on ``pred*_valid`` and ``pred*_data``.
+   * - C2
+     - The interface gave every slice port 600 ps outside the slice and one
+       register inside, while the plan gives the link, reset, scan-enable and
+       chain ports 500 ps, and ``pred_valid``, ``rst_n`` and ``scan_en``
+       reach more than one register.
+     - serious
+     - The interface states the budgets of the plan's table and where the
+       inputs go (interface, section Slice link).
+     - The slice's constraints and its sign-off port entries, run R5.
+   * - C3
+     - The chains row assumed a top flop next to every slice chain, while
+       slice chains 0 to 127 run straight to the top's ports.
+     - minor
+     - The row gives a slice chain 500 ps outside the top (specification,
+       section Interface budgets). The top's constraints give every scan
+       port 500 ps on the shift clocks.
+     - Top sign-off checks sdc and constrained.
+   * - C4
+     - The recon legs used 45 ps from clock to output and 20 ps of setup,
+       where the kit's SDFHx1 in LVT takes 63 ps and 26 ps at SS, which
+       moves the legs by up to 18 ps.
+     - minor
+     - The plan gives both sets of figures (specification, section
+       Floorplan).
+     - Top sign-off slack on ``recon_in`` and ``recon_out``.
+   * - C5
+     - The plan blamed run T12's 247 ps miss on ``recon_out`` on unrepeated
+       wire over the slices, which takes only 130 to 260 ps at that length.
+     - serious
+     - The plan no longer names that cause. It gives the congestion of that
+       run as the likely one and says that the run was not analysed further.
+       The stages stay with the placer.
+     - Not covered: no run traced the T12 paths.
+   * - C6
+     - The shift-mode cut of the prediction inputs was justified by the scan
+       enable alone, but ``pred_valid`` also reaches a clock gate, whose
+       latch samples its enable in shift unless its test enable holds it
+       open.
+     - minor
+     - The plan and the constraints give both reasons: the scan enable for
+       the registers and the test enable for the gates.
+     - The RTL assertion slice_scan_enable_in_shift, and the slice netlist
+       (every functional input reaches only scan flops' data pins and clock
+       gates' enables).
+   * - C7
+     - A port budget applied to hold as well would check the slice's inputs
+       against arrivals 600 ps late, while the earliest real arrival is about
+       11 ps (north row) or 59 ps (south row) at FF.
+     - minor
+     - None needed: the slice's constraints give every input a minimum delay
+       of 0, so hold is repaired inside the slice.
+     - Slice sign-off hold at FF, run R5.

@@ -353,9 +353,14 @@ A slice has at most one request waiting for its index, so ``sum_valid``
 needs no ready and ``wt_valid`` carries no tag. A ``wt_valid`` that arrives
 while the slice has no sums waiting is ignored.
 
-Every slice port has 600 ps outside the slice, for input and output, in
-both modes, counted from the mean clock arrival at the slice's registers.
-The slice's own side of each port is one register.
+The time outside the slice, counted from the mean clock arrival at the
+slice's registers, is 600 ps for the prediction port (``pred_valid``,
+``pred_data``, ``pred_ready``) and 500 ps for every other port, for input
+and output and in both modes, with a minimum of 0. The plan's table of
+interface budgets derives these figures. The slice's side of an output is
+one register. On the input side ``pred_valid`` also reaches the ingress
+clock gate's enable, and ``rst_n`` and ``scan_en`` reach many registers, so
+those inputs are timed to every register and gate that they reach.
 
 Other rules of the slice:
 

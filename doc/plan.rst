@@ -342,20 +342,26 @@ two columns.
      - 470 ps
      - 500 ps
    * - chains (``scan_in``, ``scan_out``)
-     - none
-     - 500 ps, to or from the next flop of the chain
+     - 500 ps for a slice chain, which runs straight to the top's ports
+     - none for a slice chain; 500 ps to or from a top flop otherwise
      - 470 ps
      - 500 ps
 
 The prediction inputs are the tight case. For a south-row slice the wire
 runs from the north edge over the north slice and the spine to the far edge
-of its own slice, about 235 um, and it can only be repeated in the spine.
+of its own slice, 229 um down and up to 49 um across, since the two ports
+of a column each take half of it over pins that span the whole column
+(about 278 um at worst), and it can only be repeated in the spine and the
+edge strips. A port buffer and one repeater of BUFx8 or larger size keep it
+within about 165 ps at SS; with BUFx4 it takes about 195 ps.
 With the ingress logic using 334 ps of its 370 ps (run R3), the top has
 200 ps for that wire, so the flow must not spend it on hold delay cells.
 Run T10 missed it by 75 ps on ``pred7_valid`` with two hold delay cells of
 97 ps in the path, which setup repair had used as buffers. In shift the
-slice captures no prediction input, since every register takes its scan
-input, so these paths carry no timing in that mode.
+slice captures no prediction input: the scan enable makes every slice
+register take its scan input, and the test enable holds every slice clock
+gate open, so neither the registers nor the gates' enables use these
+inputs in that mode, and the paths carry no timing there.
 
 Floorplan
 ---------
@@ -403,11 +409,15 @@ the first stage, between the stages, and from the second stage to the east
 edge. A leg has the cycle less the 30 ps of uncertainty, the 450 ps budget
 where it meets a port, and the register times that fall in it (20 ps of
 setup, 45 ps from clock to output), which gives 500 ps, 905 ps and 475 ps.
+The kit's SDFHx1 in LVT is slower at SS (26 ps and 63 ps), which gives
+494 ps, 881 ps and 457 ps.
 The timing-driven placer places the stages. Two sets of regions were
 tried and dropped. Regions in the proportion of the three budgets, at
-x = 113 and 318 um (run T12), left the port legs to cross up to 110 um of
-slice and 60 um of the edge unrepeated, and ``recon_out`` missed setup by
-247 ps at global route, with three times the routing overflow of run T9.
+x = 113 and 318 um (run T12), gave three times the routing overflow of
+run T9, and ``recon_out`` missed setup by 247 ps at global route. An
+unrepeated wire of that length takes 130 to 260 ps, so the wire alone does
+not explain the miss; the detours of the congested routes are the likely
+cause, and the run was not analysed further.
 Regions of 40 um at the two ends of the spine (run T13) missed setup by
 464 ps after the clock tree, against 92 ps for the same flow without
 regions (run T14). In run T10 the placer's stages met both port budgets

@@ -1,0 +1,52 @@
+Sign-off run time of the top
+============================
+
+Run T10's whole sign-off of the top had not reached a verdict after 108
+minutes. We read the timing folders it left under ``build/signoff/cwe_top``
+to find where the time went, and then timed the suspects in sessions of
+our own on the same layout, parasitics and libraries (one thread, the
+loaded machine of the day).
+
+Where the time goes
+-------------------
+
+Sign-off opens one timing session for each mode and corner (six, about six
+minutes each, side by side) and then one audit session for each mode at
+SS. The audit traces paths from every port on its own, once before and once
+after the path exceptions are applied, so it runs about 7,200 searches on
+the top's 3,600 ports. Its output file grew at one port every 0.8 s in
+shift and every 1.1 s in func while the rest of the run shared the cores::
+
+    shift/SS/audit.tsv  started 10:08, 3,582 ports before and after, done 11:43
+    func/SS/audit.tsv   started 10:08, 3,599 before and 1,813 after at 11:46
+
+On an otherwise idle session a search from one port took 0.3 to 0.5 s, the
+same with and without the scan-enable multicycle paths and with and without
+the ports' reference pins, so the cost lies in the timer's search over the
+whole design rather than in our constraints. The func audit would have
+needed about 130 minutes, more than the two hours that a patience of 2 gives
+a session.
+
+The constraints cost little beside that. Reading them took 70 to 76 s a
+session, of which the first ``at_mean_arrival`` spends about 40 s updating
+timing that every session needs anyway, and each further one about 6 s.
+The one search of our own, in shift, looked for the first flop of each
+chain with a 16-level fanout search from each of the 160 scan inputs.
+
+Changes
+-------
+
+=========================================  ===========  ==========
+item                                       before       after
+=========================================  ===========  ==========
+first flop of each chain (shift)           9.9 s        2.0 s
+patience (time-out of a session)           120 min      180 min
+=========================================  ===========  ==========
+
+The chain heads are now found by a walk through the buffers from each scan
+input to the first register. It names the same twelve chains (148 to 159)
+as starting in the AXI domain. The patience of the top's configurations is
+now 3, so an audit of two hours or more ends with a verdict. The audit's
+own searches are sign-off's and were not changed; a whole run of the top
+is therefore expected to take about two and a half hours, which leaves room
+for one whole run of the top in a working session besides the layouts.
