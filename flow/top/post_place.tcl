@@ -1,31 +1,5 @@
 # Setup repair at the slow corner after detailed placement, then the placed figures
 
-# The AXI-domain clock mux and its gate stand next to group clock gate 0, whose output the mux
-# takes in shift, so that the tree builder starts the AXI-domain tree where the core tree
-# starts. Left to the placer, the mux stood at the south edge in run T16, 236 um from that gate
-# and 170 um from its own gate, and the AXI domain came 150 ps after the core in shift at SS.
-set block [ord::get_db_block]
-set group_gate NULL
-set axi_gate NULL
-foreach inst [$block getInsts] {
-  if {[string match {u_test_clocks.g_group*0*.u_gate.u_icg} [$inst getName]]} { set group_gate $inst }
-  if {[string match u_test_clocks.u_axi_gate.u_icg [$inst getName]]} { set axi_gate $inst }
-}
-if {$group_gate eq "NULL" || $axi_gate eq "NULL"} { error "post_place: group clock gate 0 or the AXI gate not found" }
-set mux NULL
-foreach iterm [[[$axi_gate findITerm CLK] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} { set mux [$iterm getInst] }
-}
-if {$mux eq "NULL"} { error "post_place: the AXI gate's clock has no driver" }
-lassign [$group_gate getLocation] x y
-set step [expr {2 * [[$group_gate getMaster] getWidth]}]
-foreach inst [list $mux $axi_gate] {
-  set x [expr {$x + $step}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-utl::info FLW 952 "[$mux getName] and [$axi_gate getName] moved next to [$group_gate getName]"
-
 # repair and legalize
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
