@@ -2,9 +2,11 @@
 # limits on extracted wires, each round routed and extracted again and undone if it loses
 
 source [file join $::env(TOP_FLOW_DIR) reports.tcl]
-source [file join $::env(TOP_FLOW_DIR) modes.tcl]
+set ::clock_tree_built 1
+source $::env(TOP_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+
 set extraction [list -ext_model_file $::env(RCX_RULES)]
-modes_load extract_parasitics {*}$extraction
 
 # setup first, with the hold buffers barred, since setup repair took them as buffers on long wires
 repair_routed_timing -rounds 4 -skip_hold -setup_margin 5 -extract_args $extraction
@@ -21,4 +23,4 @@ repair_routed_timing -rounds 2 -skip_hold -all_gains -setup_margin 5 \
   -design_args {-slew_margin 10 -cap_margin 10} -extract_args $extraction
 
 extract_parasitics {*}$extraction
-modes_report $::env(REPORTS_DIR)/5_3_routed_repair.rpt
+top_report $::env(REPORTS_DIR)/5_3_routed_repair.rpt func
