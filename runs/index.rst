@@ -302,3 +302,123 @@ change needs a reason from a report, a review or a failing test.
      - 61,986
      - 8,707
      - :doc:`top_signoff`
+   * - S4
+     - 943c84e
+     - slice
+     - layout to GDS with the interface budgets
+     - +31.6
+     - 0
+     - +9.0 (FF)
+     - n/a
+     - 0
+     - 20,096
+     - 3,117
+     - :doc:`top_closure2`
+   * - R4
+     - 943c84e
+     - slice
+     - whole sign-off, failed design (bench reached inside)
+     - +37.1
+     - 0
+     - +8.9 (FF)
+     - n/a
+     - 0
+     - 20,096
+     - 3,117
+     - :doc:`top_closure2`
+   * - R5
+     - 003c47b
+     - slice
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +37.1
+     - 0
+     - +8.9 (FF)
+     - n/a
+     - 0
+     - 20,096
+     - 3,117
+     - :doc:`top_closure2`
+   * - R6
+     - e22cb41
+     - slice
+     - whole shift sign-off, failed record (no row yet)
+     - +37.1
+     - 0
+     - +8.9 (FF)
+     - n/a
+     - 0
+     - 20,096
+     - 3,117
+     - :doc:`top_closure2`
+   * - R7
+     - c42a7db
+     - slice
+     - whole shift sign-off, SIGNOFF OPEN (power and ir on the shift workload, tool rows), recorded
+     - +37.1
+     - 0
+     - +8.9 (FF)
+     - n/a
+     - 0
+     - 20,096
+     - 3,117
+     - :doc:`top_closure2`
+   * - T12
+     - 32522fb
+     - top
+     - global route, stopped
+     - -84.4 (global route)
+     - n/a
+     - -52.8
+     - 35,961 tracks over derated capacity
+     - not reached
+     - n/a
+     - n/a
+     - :doc:`top_closure2`
+   * - T13
+     - 6fcf9f8
+     - top
+     - clock tree, stopped
+     - -338.5 (after the tree)
+     - n/a
+     - -176.5
+     - not reached
+     - not reached
+     - n/a
+     - n/a
+     - :doc:`top_closure2`
+   * - T14
+     - 6fcf9f8 without regions
+     - top
+     - clock tree, stopped by a script fault
+     - -91.6 (before repair)
+     - n/a
+     - n/a
+     - not reached
+     - not reached
+     - n/a
+     - n/a
+     - :doc:`top_closure2`
+   * - T15
+     - 003c47b
+     - top
+     - global route, stopped
+     - -180.0 (global route)
+     - n/a
+     - -114.7
+     - n/a
+     - not reached
+     - n/a
+     - n/a
+     - :doc:`top_closure2`
+   * - T16
+     - b457c6e
+     - top
+     - global route, stopped
+     - -135.6 (global route)
+     - n/a
+     - -11.3
+     - n/a
+     - not reached
+     - n/a
+     - n/a
+     - :doc:`top_closure2`
