@@ -423,6 +423,21 @@ Regions of 40 um at the two ends of the spine (run T13) missed setup by
 regions (run T14). In run T10 the placer's stages met both port budgets
 (``recon_out`` at +11.7 ps).
 
+.. figure:: cwe_slice_routed.png
+   :width: 400
+
+   The routed slice, 98 x 98 um: six SRAMs in two mirrored columns with their
+   pins facing the datapath between them, prediction pins on the north edge
+   and the link, clock, reset and scan pins on the south edge
+   (``make picture-slice``).
+
+.. figure:: cwe_top_routed.png
+   :width: 700
+
+   The routed top, wires on M1 to M5 only (grey M1, blue M2, green M3,
+   orange M4, pink M5); M6 and above, the vias and the supply grid are
+   hidden, so the slices show as named outlines (``make picture-top-routed``).
+
 Layers: slices use M1 to M5 and end their grid in M5 straps. The top routes
 signals to M7, runs M6 and M7 straps onto the slices' M5, and uses M8 and M9
 for a near-solid power mesh. Bumps sit on one 50 um grid over the whole

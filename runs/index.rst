@@ -422,3 +422,63 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`top_closure2`
+   * - T17
+     - c42a7db
+     - top
+     - routed, stopped in the routed repair
+     - -170.9 (routed, before repair)
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - n/a
+     - n/a
+     - :doc:`top_closure2`
+   * - T18
+     - 2aad972
+     - top
+     - routed, GDS (layout of record)
+     - -26.3
+     - -728.4
+     - -7.9 (FF, func and shift)
+     - n/a
+     - 0
+     - 55,766
+     - 9,244
+     - :doc:`top_closure2`
+   * - T19
+     - fbd8a76 (trial branch)
+     - top
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - n/a
+     - n/a
+     - :doc:`top_closure2`
+   * - O3
+     - 2aad972
+     - both
+     - own checks on R5 and T18
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`own_checks`
+   * - C3
+     - 7bdd778
+     - both
+     - CI in a fresh clone, passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`own_checks`

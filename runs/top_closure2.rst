@@ -30,6 +30,89 @@ T15     003c47b   as T14, eight threads                       AXI domain 179 ps 
                                                               at global route setup -180.0 ps
                                                               (``u_slice3/pred_valid``) and hold
                                                               -114.7 ps not mended; stopped
-T16     b457c6e   tap repeaters taken out; chain file         see below
-                  reordered from the placed copy
+T16     b457c6e   tap repeaters taken out; chain file         after the tree func -9.1 ps, shift
+                  reordered from the placed copy              +50.8 ps, hold +12.7 ps, SLVT 19.6%;
+                                                              AXI domain 152 ps late in shift; at
+                                                              global route -135.6 ps, with 585 hold
+                                                              endpoints taking setup slack; stopped
+                                                              in that repair after 35 minutes
+T17     c42a7db   AXI-domain mux and gate placed next to      after the tree AXI domain 58 ps late;
+                  group clock gate 0                          clock skew 41 ps after the tree, 149
+                                                              ps on the global routes; setup repair
+                                                              there taken back at -410 ps; routed
+                                                              -170.9 ps, 24,036 pins counted over
+                                                              limits by the two-mode routed repair,
+                                                              which undid its round; stopped
+T18     2aad972   T16's flow, with the routed repair in       routed, GDS; see below
+                  func alone
+T19     fbd8a76   T18 with the repair on the global routes    stopped at global route, where 1,353
+        (a trial  in func alone                               hold endpoints took setup slack in func
+        branch)                                               alone
 ======  ========  ==========================================  =======================================
+
+Run T18
+-------
+
+Run T18 is the layout of record (commit 2aad972, eight threads, about 55
+minutes from the placed database, of which 25 in the repair on the global
+routes). It routed with no violation. The flow's own timing on its final
+parasitics, one mode and corner a session (ps)::
+
+    func  slow  setup WNS  -26.3   hold WNS  -5.2
+    func  fast  setup WNS  178.8   hold WNS  -7.9
+    shift slow  setup WNS   87.8   hold WNS   4.5
+    shift fast  setup WNS  189.9   hold WNS  -7.9
+
+The routed repair's own extraction read -40.8 ps of setup and +2.9 ps of
+hold in func. It still counted 10,424 pins at or over the libraries' limits
+after its limit rounds. The clock skew of the core registers rose from 38 ps
+after the tree to 120 ps on the global routes and 77 ps once routed, at SS.
+
+==========================  ============  ============  ==========
+figure                      T9 (before)   T18           target
+==========================  ============  ============  ==========
+standard cells              61,986        55,766
+cell area, um2              8,706.7       9,243.9
+SLVT share                  30.5%         32.3%         32% at most
+hold buffers, top           9.48%         4.30%         10% at most
+hold buffers, both levels   4.65%         3.65%         10% at most
+func setup at SS (flow)     -77.4         -26.3
+shift setup at SS (flow)    -78.7 (T10)   +87.8
+shift hold at FF (flow)     -13.8 (T10)   -7.9
+north edge                  interleaved   port by port  port by port
+==========================  ============  ============  ==========
+
+The SLVT share is 0.3 points over the target, and the layout targets check
+fails on it (run O3).
+
+What the trials showed
+----------------------
+
+Recon regions. Both region placements made things worse than the placer
+alone. T12's regions in the proportion of the budgets tripled the routing
+overflow, and T13's regions at the ends of the spine missed by 464 ps after
+the tree where the same flow without them (T14) missed by 92 ps. The stages
+stay with the placer, which met both recon budgets in run T10.
+
+Shift timing of the prediction inputs. With the slices' functional inputs
+cut in shift, the shift setup miss of run T10 (-78.7 ps on slices 2 and 3)
+is gone: on run T9's layout with the new constraints, shift setup went from
+-78.7 to +61.6 ps at SS, and the paths to ``u_slice3/pred_data`` report no
+path in shift.
+
+Hold in both modes. Loading shift beside func from the clock tree on lets
+one repair see all four scenes. After the tree, hold in shift met at both
+corners in every run from T15 on (+10.0 ps at FF). The cost is the AXI
+domain's lateness in shift: every path from a core register into the AXI
+domain must be padded by it in shift, while the same path keeps its
+functional setup, and at global route in T16 585 hold endpoints took setup
+slack. The lateness comes from the tap of group clock 0 to the AXI-domain
+mux, 236 um of wire and the mux itself. Repeating the tap (T15) made it
+worse, 179 against 108 ps at SS, and moving the mux and gate next to group
+clock gate 0 (T17) halved it after the tree but spoiled the clock tree on
+the global routes. Neither is kept.
+
+Setup repair without the hold delay cells. From T12 on the setup repairs run
+with the HB cells barred and hold repair alone frees them. SLVT after the
+tree was 19.6% in T16, against 25.3% in run T9; in T15, whose AXI domain was
+179 ps late, the hold padding of shift drove it to 37.1%.
