@@ -66,8 +66,17 @@ A budget is the part of the period that the neighbour may use, counted
 from the mean clock arrival at the block's registers. The 400 ps needs the
 interpolators placed against the north edge, because the south row's
 prediction inputs already cross a slice and the spine inside the block.
-The reset and scan ports have no budget yet. The slice's own budgets are
-set by the registers at its pins.
+``rst_n``, ``axi_rst_n`` and ``scan_en`` have 500 ps outside (1.1 ns for
+``axi_rst_n`` on ``axi_clk``), and every ``scan_in`` and ``scan_out`` has
+500 ps on the shift clocks. The slice's own budgets are in the
+specification's table of interface budgets.
+
+The north edge carries the eight prediction ports west to east in slice
+order, each port one group of 262 pins over half of its column: ``pred0``
+over the west half of the first column, ``pred1`` over its east half, and
+so on to ``pred7`` at the east end. The result, AXI, clock, reset and scan
+ports are on the south edge, ``recon_in`` on the west edge and
+``recon_out`` on the east edge.
 
 Hand-off views
 --------------
@@ -172,9 +181,9 @@ their loaded values, which unload as loaded.
 
 The chains of the top that hold both clock domains start with their
 AXI-domain flops and end on a core flop. In shift the AXI-domain flops are
-clocked about 100 ps after the core registers at SS, behind the clock mux
-and their own gate, and this order keeps every link from a flop to a later
-clock.
+clocked 114 ps (FF) to 152 ps (SS) after the core registers, behind the
+clock mux and their own gate (run T18), and this order keeps every link
+from a flop to a later clock. No chain passes from one group to another.
 
 Power
 -----
@@ -185,8 +194,27 @@ workload, which is 2.4% at the workload, split as 1.9% for the top and
 back and half of the ``recon`` bits toggling every cycle, and the shift
 workload has every chain shifting random fill. The figures assume bumps on
 one 50 um grid over the whole outline, VDD and VSS in a checkerboard.
+The measured drops of both levels and workloads, and their sum against the
+3%, are in ``runs/ir_drop.rst``.
 
 Each SRAM is counted at 1.1 pJ an access (1.1 mW at one access a cycle)
 and 0.05 mW idle, with its clock gated off in every cycle without an access
 and throughout shift. These are estimates, because the SRAM has only a
 typical timing and power view.
+
+Open items that affect integration
+----------------------------------
+
+The design is not signed off, and these misses of the top bear on the
+chip (each with its figure in ``signoff/pending``):
+
+- Setup in func mode at SS misses by up to 26 ps inside the top on the
+  flow's own extraction (run T18), and hold by up to 8 ps at FF in both
+  modes. The port budgets above are not eased.
+- The routed repair still counts pins over the libraries' slew and load
+  limits.
+- The top's shift configuration has no whole sign-off run on the final
+  layout; its drop in shift is the project's vectorless estimate (1.525%
+  on VDD against 1.9%).
+- The AXI-domain flops capture in a scan test only when ``axi_clk`` rises
+  at the single open capture edge (section Scan).
