@@ -3,6 +3,7 @@
 foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] picture_view.tcl]
 
 # Highlight groups have fixed colours: 0 green, 1 yellow, 2 cyan, 3 magenta, 4 red, 7 blue.
 set legend {
@@ -72,20 +73,10 @@ foreach name [array names group] { gui::highlight_inst $name $group($name) }
 # cells and slice outlines only
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Shape Types/Pins" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Blockages/*" visible false
-gui::set_display_controls "Misc/Instances/Blockages" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Misc/Scale bar" visible false
+picture_hide_clutter
 
 # legend under the die, three to a row
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set left [expr {double([$die xMin]) / $dbu}]
-set bottom [expr {double([$die yMin]) / $dbu}]
-set right [expr {double([$die xMax]) / $dbu}]
-set top [expr {double([$die yMax]) / $dbu}]
+lassign [picture_die $block] left bottom right top
 set column 0
 set row 1
 foreach {color text} $legend {
@@ -99,6 +90,4 @@ foreach {color text} $legend {
   }
 }
 
-# Without -area the offscreen window has no useful size and the image is not written.
-save_image -area [list [expr {$left - 4}] [expr {$bottom - 26}] [expr {$right + 4}] [expr {$top + 4}]] \
-  -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+picture_save [list $left $bottom $right $top] 26
