@@ -123,3 +123,49 @@ Scan).
 folder and passed in 22 min 9 s on four threads (run C2), the four-state
 reset simulation and the early sign-off of the top with its shift
 constraints included.
+
+Run O3: the layouts of runs R5 and T18
+--------------------------------------
+
+Run O3 repeats the checks on the slice of run R5 and the routed top of run
+T18 (commit 2aad972), and adds the north edge's order to the layout
+targets. That check was seen to fail on run T9's edge, where the two ports
+of a column were interleaved (2,084 runs of pins where 8 were wanted).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset (``make reset-x``)
+     - pass, 103 samples, no unknown control output
+   * - shift simulation of the routed slice (``make shift-sim-slice``)
+     - pass, 16 chains, 112,957 bits
+   * - shift simulation of the routed top (``make shift-sim-top``)
+     - pass: 160 chains, 34,257 scan flops, 1,541,443 bits; five loads at
+       each of the four starting alignments and five ends at each offset;
+       1,162 AXI-domain flops, compared at every unload; no chain link
+       between groups; built in 25 s and run in 486 s on four threads
+   * - layout targets (``make target-checks``)
+     - fail on one target: the top's SLVT share is 32.3% (17,993 of 55,766
+       cells) against 32%. Passing: slice SLVT 12.2%; hold buffers 3.41%
+       of cell area in the slice, 4.30% in the top and 3.65% over both
+       levels; chains of at most 208 and 242 flops; outline 1.82 : 1;
+       channels 8.272 um; 3,619 pins on their edges; the north edge
+       pred0 to pred7 west to east, one run each, 2,096 pins
+   * - flat timing (``make flat-timing``)
+     - fail: func setup -26.3 ps at SS (86 endpoints); func hold -15.8 ps
+       at SS and -9.5 ps at FF, shift hold -3.2 and -0.5 ps, on the links
+       from the slices into the result merge; shift setup -35.9 ps at SS
+       (45 endpoints) on the south row's prediction inputs, which the
+       shift constraints cut at the slice views' pins and which are only
+       hierarchical pins here, so the flat session does not apply the cut
+   * - shift power and drop, vectorless (``make shift-power-slice
+       shift-power-top``)
+     - pass: slice 10.1 mW, drop 0.299% on both rails against 0.5%; top
+       103.7 mW with its slices, 1.525% (VDD) and 1.132% (VSS) against
+       1.9%
+
+``make ci`` ran in a fresh clone of commit 7bdd778 with an empty build
+folder and passed in 19 min 18 s on four threads (run C3), with coverage
+now among its sign-off checks at both levels.

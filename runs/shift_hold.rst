@@ -1,0 +1,51 @@
+Hold in shift, both levels
+==========================
+
+In shift the four group clocks pulse one a cycle, so group g clocks its
+slices 1 ns after group g - 1. A chain that passed from one group into
+another would see that 1 ns as skew. No chain does: each slice's sixteen
+chains stay inside the slice, every flop of the top is in group 0, and the
+top's chains hold only top flops. The shift simulation of the routed top
+counts the links across groups on every chain (run O3)::
+
+    cwe_top: 160 chains, 34257 scan flops, 4 groups
+    scan flops by group: 0: 14367, 1: 6630, 2: 6630, 3: 6630, 1162 of them in the AXI domain
+    chain links across groups: 0, none from a group to a later one
+
+The one skew inside a group is the AXI domain's. In shift its clock is group
+clock 0 taken through the AXI-domain mux and gate, and it reaches its
+registers 114 ps (FF) to 152 ps (SS) after the core's in run T18. Each top
+chain that holds both domains takes its AXI-domain flops first, so no chain
+link runs from a core flop into an AXI-domain flop; functional paths still
+do, and those are what the repair pads in shift.
+
+Figures
+-------
+
+Hold slack in ps, worst path:
+
+=================  ==========  ==========  ==========================================
+level              SS          FF          source
+=================  ==========  ==========  ==========================================
+slice, shift       +22.8       +8.9        sign-off, run R7 (commit c42a7db)
+slice, func        +22.8       +8.9        sign-off, run R5 (commit 003c47b)
+top, shift         +4.5        -7.9        the flow's final timing of run T18
+top, func          -5.2        -7.9        the flow's final timing of run T18
+top, shift, flat   -3.2        -0.5        flat timing with the eight slices, run O3
+top, func, flat    -15.8       -9.5        flat timing with the eight slices, run O3
+top, shift         +10.2       +1.8        sign-off, run T20 on run T18's layout
+top, func          +5.3        +0.2        sign-off, run T20 on run T18's layout
+=================  ==========  ==========  ==========================================
+
+The flat timing of the top with its eight slices finds its worst hold paths
+on the links from the slices into the result merge in both modes (for
+example ``u_slice1/u_link.cost_data[19]`` to
+``u_result_merge.g_link[1].data[19]``, -3.2 ps in shift at SS), where the
+slice alone had 22.7 ps of hold in hand at SS; sign-off, which reads the
+slices by their views, finds hold met there. Each flat-timing miss is in
+``signoff/pending``. In flat timing the shift mode also shows setup misses
+on the south row's prediction inputs (-35.9 ps at SS), which the shift
+constraints cut at the slices' pins: those pins are the slice views'
+endpoints but only hierarchical pins in the flat netlist, so the cut does
+not apply there. This is a limit of the flat check as written, listed with
+the other misses.
