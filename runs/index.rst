@@ -482,3 +482,15 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`own_checks`
+   * - T21
+     - ebcf76d (trial branch)
+     - top
+     - clock tree, stopped in the repair on the global routes
+     - +13.2 (after the tree)
+     - 0
+     - +12.5 (SS, after the tree)
+     - n/a
+     - not reached
+     - 51,853 (after the tree)
+     - 7,818 (after the tree)
+     - :doc:`top_closure2`

@@ -116,3 +116,56 @@ Setup repair without the hold delay cells. From T12 on the setup repairs run
 with the HB cells barred and hold repair alone frees them. SLVT after the
 tree was 19.6% in T16, against 25.3% in run T9; in T15, whose AXI domain was
 179 ps late, the hold padding of shift drove it to 37.1%.
+
+Run T20: the whole sign-off of run T18
+--------------------------------------
+
+Run T20 is the whole sign-off run of the top on run T18's layout
+(``signoff run signoff/cwe_top.toml -j 8 --record`` in a clean worktree of
+commit ed51790, started at 15:21). Its timing checks reported after 13
+minutes::
+
+    OPEN  electrical   1 of 13 items passed
+          fail slew/func/SS: 79 pins over; worst rebuffer15582/A 0.5006 ns (at most 0.32),
+               u_slice5/sum_data[60] 0.4969 ns (at most 0.32)
+          fail capacitance/func/SS: 2 pins over; worst u_slice5/sum_data[60] 25.69 fF (at most 23.04)
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/SS: -0.02924 ns (at least 0), pred3_valid to u_slice3/pred_valid;
+               14 of 25912 endpoints miss, by 0.1224 ns in all
+
+Hold is met in both modes at both corners (func +0.2 ps and shift +1.8 ps
+at FF), and shift setup by 75.6 ps. Against run T10:
+
+================================  ============  ============
+figure                            T10           T20
+================================  ============  ============
+func setup at SS                  -75.4         -29.2
+failing setup endpoints           110           14
+shift setup at SS                 -78.7         +75.6
+hold at FF, func                  +2.6          +0.2
+hold at FF, shift                 -13.8         +1.8
+pins over the slew limit at SS    106           79
+================================  ============  ============
+
+The remaining setup miss on ``pred3_valid`` is no longer in the wire: the
+port-to-pin path takes 207 ps (port buffer, the mode's AND gate and three
+BUFx12f), as the budget table allows. It is in the clock. The budgets count
+from the mean clock arrival at the top's registers (501 ps at SS in
+sign-off), while slice 3's clock pin gets its edge at 179 ps and the slice's
+own registers come about 226 ps after their pin (run R5), so the slice's
+registers run about 96 ps ahead of the top's mean and the slice's share of
+the cycle starts that much early. The tree builder balanced the slices'
+pins against the range of their views' insertion delays, whose low end is
+the SRAMs' early clock. Delaying each slice's clock pin until its registers'
+mean meets the top's, as the AXI-domain tree is aligned in func, is the
+next step; it costs hold on the top-to-slice links and setup on the
+slice-to-top links.
+
+A first trial of it (run T21, branch try-slice-align, commit ebcf76d) ran
+to the clock tree and was stopped in the repair on the global routes, to
+leave the cores to run T20. On the placement estimate the slices were
+already within 21 ps of the top's mean, so it added one or two BUFx2 to
+five slices (slice 3's pin from 180-207 to 215-247 ps at SS), and setup
+after the tree went from -9.1 to +13.2 ps. The gap of run T20 opens later,
+as the top's tree grows on the real wires, so the alignment has to be
+judged on the routed layout, which this trial did not reach.
