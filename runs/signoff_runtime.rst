@@ -40,13 +40,19 @@ Changes
 item                                       before       after
 =========================================  ===========  ==========
 first flop of each chain (shift)           9.9 s        2.0 s
-patience (time-out of a session)           120 min      180 min
+patience (time-out of a session)           120 min      240 min
 =========================================  ===========  ==========
 
 The chain heads are now found by a walk through the buffers from each scan
 input to the first register. It names the same twelve chains (148 to 159)
-as starting in the AXI domain. The patience of the top's configurations is
-now 3, so an audit of two hours or more ends with a verdict. The audit's
-own searches are sign-off's and were not changed; a whole run of the top
-is therefore expected to take about two and a half hours, which leaves room
-for one whole run of the top in a working session besides the layouts.
+as starting in the AXI domain. The audit's own searches are sign-off's and
+were not changed.
+
+Run T20, the whole sign-off of run T18's layout with a patience of 3,
+started its two audits 13 minutes into the run. With the DRC windows,
+the gate-level runs and the mutants sharing the cores, the func audit took
+1.2 to 1.5 s a port, about 2.5 hours for its 7,200 searches, close to the
+three hours that a patience of 3 allows; the shift audit ran a little
+faster. The patience of the top's configurations is now 4. A whole run of
+the top therefore takes about three hours, and the four configurations of
+``make signoff`` about eight, one after the other.

@@ -1,9 +1,10 @@
 # Shared by the top's configurations: design, files, modes, macros, scan and allowances
 design = "design.json"
-# The timing audit traces paths from each of the 3,600 ports on its own, twice, at 0.5 to 1.1 s
-# a search on this layout; a mode's audit took over 95 minutes in run T10, beyond the two hours
-# that a patience of 2 allows a session once the rest of the run shares the cores.
-patience = 3
+# The timing audit traces paths from each of the 3,600 ports on its own, twice, at 0.5 to 1.5 s
+# a search on these layouts while the rest of the run shares the cores: over 95 minutes a mode in
+# run T10, and about 2.5 hours projected for the func audit of run T20. A patience of 4 gives a
+# session four hours.
+patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
