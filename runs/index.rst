@@ -494,3 +494,27 @@ change needs a reason from a report, a review or a failing test.
      - 51,853 (after the tree)
      - 7,818 (after the tree)
      - :doc:`top_closure2`
+   * - T20
+     - ed51790 (layout of T18)
+     - top
+     - whole sign-off, audits not reported when landed
+     - -29.2 (sign-off)
+     - -122
+     - +0.2 (FF, func); +1.8 (FF, shift)
+     - n/a
+     - 0 (DRC pass)
+     - 55,766
+     - 9,244
+     - :doc:`top_closure2`
+   * - C4
+     - f5e60ee
+     - both
+     - CI in a fresh clone, passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`own_checks`

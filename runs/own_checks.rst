@@ -169,3 +169,6 @@ of a column were interleaved (2,084 runs of pins where 8 were wanted).
 ``make ci`` ran in a fresh clone of commit 7bdd778 with an empty build
 folder and passed in 19 min 18 s on four threads (run C3), with coverage
 now among its sign-off checks at both levels.
+
+``make ci`` ran again in a fresh clone of commit f5e60ee and passed in
+21 min 54 s on four threads (run C4), while run T20 shared the machine.
