@@ -497,7 +497,7 @@ change needs a reason from a report, a review or a failing test.
    * - T20
      - ed51790 (layout of T18)
      - top
-     - whole sign-off, audits not reported when landed
+     - whole sign-off, SIGNOFF FAIL (clocks, levels; slack and electrical listed), recorded, 148 min
      - -29.2 (sign-off)
      - -122
      - +0.2 (FF, func); +1.8 (FF, shift)

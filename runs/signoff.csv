@@ -36,3 +36,23 @@ cwe_slice-shift,setup_slack_ns,0.037099
 cwe_slice-shift,synth_cells,17376
 cwe_slice-shift,timed_endpoints,21116
 cwe_slice-shift,wire_length_um,112610
+cwe_top,bench_busy_from_ns,257
+cwe_top,bench_busy_to_ns,3142
+cwe_top,bench_lanes,8
+cwe_top,bench_pair_cycles,273
+cwe_top,bench_shift_from_ns,689
+cwe_top,bench_shift_to_ns,1089
+cwe_top,cell_area_um2,9244.7
+cwe_top,core_area_um2,98886.2
+cwe_top,die_area_um2,99724.9
+cwe_top,excepted_endpoints,18052
+cwe_top,exceptions,11
+cwe_top,hold_slack_ns,0.000166
+cwe_top,multicycles,7
+cwe_top,pair_cycles_over_plan,-19
+cwe_top,period_ns,1
+cwe_top,power_mw,28.1468
+cwe_top,setup_slack_ns,-0.02924
+cwe_top,synth_cells,30437
+cwe_top,timed_endpoints,43261
+cwe_top,wire_length_um,1.68044e+06

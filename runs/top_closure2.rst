@@ -125,9 +125,16 @@ Run T20 is the whole sign-off run of the top on run T18's layout
 commit ed51790, started at 15:21). Placement, size, structure, design,
 bench, coverage, grid, crossings, macros, equivalence, the RTL check,
 parasitics, corners, LVS, routing, the gate-level runs, power, IR drop
-(0.95% VDD, 1.16% VSS), mutants and DRC passed. The timing audits had not
-reported when this record was written, 105 minutes into the run, with the
-func audit through its first census of 3,599 ports and 918 of the second.
+(0.95% VDD, 1.16% VSS), mutants, DRC, the timing audits (exceptions,
+constrained, sdc) and the goals passed. The run ended after 148 minutes::
+
+    FAIL  clocks       fail slew/func/TT: 71.854 ps (at most 60), u_evaluator.g_link[0].data[37]$_DFF_P_/CLK; 11 of 7763 pins over
+    FAIL  levels       fail cwe_slice: no run of its own has judged this GDS
+    SIGNOFF FAIL cwe_top (not signed off): 25 passed; failed: clocks, levels; open: slack, electrical
+
+The levels miss comes from the build folder: the slice's sign-off run R5
+judged the slice in the main build, and run T20 ran in a worktree that
+built its own, identical, copy.
 Its timing checks reported after 13 minutes::
 
     OPEN  electrical   1 of 13 items passed
