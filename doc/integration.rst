@@ -128,9 +128,10 @@ views loaded, one corner a session, as the slice's are. The constraints
 are written by the timer after it has read ``constraints/cwe_slice.sdc``
 or ``constraints/cwe_top.sdc`` with ``SIGNOFF_MODE`` set, on the final
 parasitics at the slow corner. We hand these off rather than the source
-files because the source files take their port budgets from the layout's
-mean clock arrival through sign-off's helper, while the written files name
-the reference pins outright and need nothing else. ``HANDOFF_SLICE_SDC``
+files because the source files compute their port budgets' reference
+pins from the layout's mean clock arrival with a Tcl procedure sourced from
+outside the repository, while the written files name the reference pins
+outright and need nothing else. ``HANDOFF_SLICE_SDC``
 and ``HANDOFF_TOP_SDC`` point the target at other copies of the
 constraints.
 

@@ -154,9 +154,10 @@ of a column were interleaved (2,084 runs of pins where 8 were wanted).
        channels 8.272 um; 3,619 pins on their edges; the north edge
        pred0 to pred7 west to east, one run each, 2,096 pins
    * - flat timing (``make flat-timing``)
-     - fail: func setup -26.3 ps at SS (86 endpoints); func hold -15.8 ps
-       at SS and -9.5 ps at FF, shift hold -3.2 and -0.5 ps, on the links
-       from the slices into the result merge; shift setup -35.9 ps at SS
+     - fail: func setup -26.3 ps at SS (86 endpoints, evaluator paths);
+       func hold -15.8 ps at SS and -9.5 ps at FF, shift hold -3.2 and
+       -0.5 ps, from ``recon_in`` into the recon pipe's first stage; shift
+       setup -35.9 ps at SS
        (45 endpoints) on the south row's prediction inputs, which the
        shift constraints cut at the slice views' pins and which are only
        hierarchical pins here, so the flat session does not apply the cut

@@ -38,11 +38,11 @@ top, func          +5.3        +0.2        sign-off, run T20 on run T18's layout
 =================  ==========  ==========  ==========================================
 
 The flat timing of the top with its eight slices finds its worst hold paths
-on the links from the slices into the result merge in both modes (for
-example ``u_slice1/u_link.cost_data[19]`` to
-``u_result_merge.g_link[1].data[19]``, -3.2 ps in shift at SS), where the
-slice alone had 22.7 ps of hold in hand at SS; sign-off, which reads the
-slices by their views, finds hold met there. Each flat-timing miss is in
+at the recon pipe's first stage, from ``recon_in`` with its minimum input
+delay of 0 (``recon_in[69]`` to ``u_recon_pipe.recon_middle[69]``, -15.8 ps
+in func and -3.2 ps in shift at SS), the same paths that are sign-off's
+worst in func (+5.3 ps at SS, +0.2 ps at FF). The paths out of the slices
+keep at least 9.9 ps of hold there. Each flat-timing miss is in
 ``signoff/pending``. In flat timing the shift mode also shows setup misses
 on the south row's prediction inputs (-35.9 ps at SS), which the shift
 constraints cut at the slices' pins: those pins are the slice views'
