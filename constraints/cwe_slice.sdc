@@ -33,6 +33,11 @@ if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
 }
 set_load 5 $outputs
 
+# The link outputs run far across the top before their first load: up to 25.7 fF at SS in run
+# T20, where 37 of them broke the slew limit behind the smallest output drivers. They are given
+# that load and some more, so that the slice sizes its drivers for it.
+set_load 30 [get_ports {sum_* cost_valid cost_data*}]
+
 # Port budgets against the registers' mean clock arrival: the time used
 # outside the slice, from the split of each interface's cycle in the plan.
 # Prediction: 400 ps at the chip's port and 200 ps across the top to the pin.
