@@ -77,25 +77,60 @@ ci-early: $(SRAM_POWER_VIEW) $(SLICE_RESULTS)/3_place.odb $(SYNTH_DIR)/cwe_top.v
 
 # ------------------------------------------------------------- sign-off
 
-# Both levels built from the RTL, the whole sign-off of each level and mode, one run at a time,
-# and the project's own checks. Every run and check goes ahead when another fails, and the
-# target fails at the end if any did. A run whose misses are all in signoff/pending passes here
-# as SIGNOFF OPEN; its report says so.
-SIGNOFF_CONFIGS := cwe_slice cwe_slice-shift cwe_top cwe_top-shift
+# Both levels built from the RTL, then the whole sign-off of each level in both modes and the
+# project's own checks. The two slice runs go side by side with the own checks, then the two
+# top runs, whose levels check looks for the slice's own runs in the same build folder. Every
+# run and check goes ahead when another fails, each with its own log, and the target fails at
+# the end naming those that did. A run whose misses are all in signoff/pending passes here as
+# SIGNOFF OPEN; its report says so.
+SIGNOFF_SLICE_CONFIGS := cwe_slice cwe_slice-shift
+SIGNOFF_TOP_CONFIGS := cwe_top cwe_top-shift
+SIGNOFF_CONFIGS := $(SIGNOFF_SLICE_CONFIGS) $(SIGNOFF_TOP_CONFIGS)
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 SIGNOFF_CHECKS := reset-x shift-sim-slice shift-sim-top target-checks flat-timing \
 	shift-power-slice shift-power-top
+SIGNOFF_LOGS := $(abspath $(BUILD))/signoff-logs
 
-.PHONY: signoff layouts
+# Two runs at 6 cores and the checks at 3 fill the machine's 15. No sign-off log records a
+# run's memory, so we assume at most 3.5 GB a job, above the largest seen (3.2 GB, the
+# mutants' synthesis): twelve jobs and the checks then stay under 48 GiB. The top runs keep
+# 6 cores each, for the same margin.
+SIGNOFF_RUN_JOBS := 6
+SIGNOFF_CHECK_THREADS := 3
+
+.PHONY: signoff layouts signoff-checks $(SIGNOFF_RUNS)
 layouts: $(SRAM_POWER_VIEW) gds-slice views-slice timing-slice gds-top
 
+# A job that never starts leaves no exit code, which counts as a failure.
 signoff: layouts
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	-@$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-run-,$(SIGNOFF_SLICE_CONFIGS)) signoff-checks
+	-@$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-run-,$(SIGNOFF_TOP_CONFIGS))
 	@failed=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-		echo "sign-off of $$config, report in $(BUILD)/signoff/$$config"; \
-		$(SIGNOFF) run signoff/$$config.toml -j $(NUM_CORES) || failed="$$failed $$config"; \
+	for name in $(SIGNOFF_CONFIGS) $(SIGNOFF_CHECKS); do \
+		[ "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 ] || failed="$$failed $$name"; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed (logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
 	echo "signoff: every run and check passed or is open with its misses listed"
+
+# one whole run into sign-off's own folder, build/signoff/NAME
+$(SIGNOFF_RUNS): signoff-run-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "sign-off of $*, log in $(SIGNOFF_LOGS)/$*.log"
+	@start=$$(date +%s); \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_RUN_JOBS) > $(SIGNOFF_LOGS)/$*.log 2>&1; \
+	status=$$?; echo $$status > $(SIGNOFF_LOGS)/$*.status; \
+	echo "sign-off of $* ended with exit $$status after $$(( ($$(date +%s) - start) / 60 )) min:"; \
+	tail -n 1 $(SIGNOFF_LOGS)/$*.log
+
+# The own checks, one after another. Flat timing would run two sessions at once on its own
+# thread count, so it gets the checks' share and a single job.
+signoff-checks:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@for check in $(SIGNOFF_CHECKS); do \
+		echo "$$check, log in $(SIGNOFF_LOGS)/$$check.log"; \
+		$(MAKE) --no-print-directory -j 1 NUM_CORES=$(SIGNOFF_CHECK_THREADS) \
+			FLAT_THREADS=$(SIGNOFF_CHECK_THREADS) $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; \
+		status=$$?; echo $$status > $(SIGNOFF_LOGS)/$$check.status; \
+		echo "$$check ended with exit $$status"; \
+	done

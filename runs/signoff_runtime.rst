@@ -56,3 +56,27 @@ three hours that a patience of 3 allows; the shift audit ran a little
 faster. The patience of the top's configurations is now 4. A whole run of
 the top therefore takes about three hours, and the four configurations of
 ``make signoff`` about eight, one after the other.
+
+Wall time of ``make signoff``
+-----------------------------
+
+``make signoff`` now runs the two slice configurations side by side with
+the project's own checks, and then the two top configurations side by side,
+each run on six cores and the checks on three. Building both levels from
+the RTL comes first and takes about an hour at eight threads, nearly all of
+it the top's layout (about 55 minutes from placement in run T18). A whole
+slice run took 15 min 55 s on eight cores (run R1) and 19 min 38 s on six
+(run R3), so we expect the slice pair to end within 20 to 25 minutes. The
+longest own check on record, the top's shift simulation, took 8.5 minutes
+on four threads (run O3).
+
+The top pair sets the rest. Run T20 took 148 minutes on eight cores, most
+of it in the func audit, which ran about 2.5 hours. Neither top
+configuration has been timed beside another run, and the shift
+configuration has had no whole run at the top. With four audits sharing the
+cores instead of two, we expect 150 to 180 minutes for the pair, and about
+four hours for the whole target against eight one run at a time. A
+slowdown of the func audit by more than about 1.6 times would reach the
+four hours that the top's patience of 4 allows a session. No sign-off run
+has recorded its memory, so the six cores a run rest on an assumed 3.5 GB a
+job at most.

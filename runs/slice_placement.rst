@@ -2,7 +2,7 @@ Slice through placement
 =======================
 
 Run P1 took the slice from RTL through detailed placement at commit 54e5d20
-(``make BUILD=build/lead/flow check-floorplan``, 44 s on four threads). The
+(``make BUILD=build/flow check-floorplan``, 44 s on four threads). The
 floorplan check passed every item::
 
     PASS  utilization: 55.3% of the core at the floorplan, target 54 +- 3
