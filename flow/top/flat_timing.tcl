@@ -150,19 +150,58 @@ foreach pin [lrange $missing 0 19] { fault "no parasitics on the net of $pin" }
 if {[llength $missing] > 20} { fault "and [expr {[llength $missing] - 20}] more drivers without parasitics" }
 puts "flat timing: design and parasitics read after [elapsed]"
 
+# port budgets from the top's own registers
+# The SDC counts its port budgets from the register nearest the mean clock arrival, which
+# at_mean_arrival of the sign-off helper finds. Sign-off reads the slices as macros, so its mean
+# takes the top's own registers only. Here the slices' registers would count as well, and they
+# sit earlier on the tree than the top's, so once the SDC has sourced the helper, at_mean_arrival
+# is replaced by the same ranking over the top's own registers. It takes the helper's own list of
+# registers, and a helper without that list leaves the budgets as they were, which is a fault.
+set budgets {}
+
+proc top_mean_arrival {clock} {
+  set sinks [::clock_arrival::sinks $clock]
+  if {![dict size $sinks]} { return [list -clock $clock] }
+  set all [dict get $sinks $::corner]
+  set own [dict filter $all script {pin latency} {
+    expr {[lindex [split [get_full_name $pin] /] 0] ni $::slices}
+  }]
+  if {![dict size $own]} { error "no register of the top is clocked by $clock" }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+  set ranked [lmap {pin latency} $own { list [expr {abs($latency - $mean)}] [get_full_name $pin] $pin }]
+  set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  lappend ::budgets [format "%s from %s at %.1f, the mean of %d top registers %.1f (%.1f with all %d)" \
+    $clock [get_full_name $pin] [dict get $own $pin] [dict size $own] $mean \
+    [expr {[tcl::mathop::+ {*}[dict values $all]] / [dict size $all]}] [dict size $all]]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+proc narrow_mean_arrival {args} {
+  if {[info commands at_mean_arrival] eq "" || [info commands ::clock_arrival::sinks] eq ""} return
+  proc ::at_mean_arrival {clock} { top_mean_arrival $clock }
+}
+
 # constraints
 # Both netlists hold their clock trees, so the SDC counts its port budgets from propagated clocks.
 set ::clock_tree_built 1
+trace add execution source leave narrow_mean_arrival
 if {[catch {tee -quiet -variable sdc_log [list read_sdc $::env(FLAT_SDC)]} message]} {
   fault "the SDC stopped: $message"
   stop_here
 }
+trace remove execution source leave narrow_mean_arrival
 set_propagated_clock [all_clocks]
 out "\nConstraints: $::env(FLAT_SDC), clocks [join [lmap clock [all_clocks] {get_name $clock}] {, }]"
+# The SDC's cut at the slices' view pins names hierarchical pins here; it is replaced below.
 foreach line [step_messages $sdc_log] {
-  if {[regexp {WARNING|ERROR|Warning|Error} $line]} { fault "SDC: $line" }
+  if {[regexp {WARNING|ERROR|Warning|Error} $line]
+      && !($mode eq "shift" && [regexp {set_false_path: no path can end at 'u_slice\d+/} $line])} {
+    fault "SDC: $line"
+  }
   out "  $line"
 }
+if {![llength $budgets]} { fault "no port budget counts from the top's own registers" }
+foreach line $budgets { out "  port budgets: $line" }
 # Gaps in the constraints are listed with their first pins, and are no fault: in shift the
 # slices' scan enable stops the SRAM clock gates, which leaves the SRAMs unclocked.
 tee -quiet -variable setup_log {check_setup -verbose}
@@ -175,6 +214,44 @@ foreach line [step_messages $setup_log] {
     out "    $line"
   } elseif {$shown == 6} {
     out "    ..."
+  }
+}
+
+# scan flops of the slices in shift
+# The kit's scan flops check D twice, once under SE low and once with no condition, and the timer
+# keeps the second whatever SE is. In shift the SDC holds every slice's scan_en high, which the
+# assertion slice_scan_enable_in_shift in cwe_test_clocks checks, so the D checks of every slice
+# scan flop whose SE is at 1 are disabled. Their SI checks stay.
+if {$mode eq "shift"} {
+  set held {}
+  set not_held {}
+  foreach cell [get_cells -filter "ref_name =~ SDF*" [lmap slice $slices {string cat $slice /*}]] {
+    set enable [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    if {[sta::pin_sim_logic_value $enable] eq "1"} {
+      lappend held $cell
+    } else {
+      lappend not_held [get_full_name $enable]
+    }
+  }
+  foreach pin [lrange $not_held 0 4] { fault "scan enable not held at 1 in shift: $pin" }
+  if {[llength $not_held] > 5} { fault "and [expr {[llength $not_held] - 5}] more slice scan flops whose SE is not at 1" }
+  out "  D checks left out on [llength $held] slice scan flops with SE at 1, [llength $not_held] with SE not at 1"
+  if {![llength $held]} {
+    fault "no slice scan flop with SE at 1 in shift"
+  } else {
+    set_disable_timing -from CLK -to D $held
+
+    # Every scan input of those flops must keep its hold check.
+    set scan_inputs [get_pins -of_objects $held -filter "lib_pin_name == SI"]
+    set ends [find_timing_paths -path_delay min -to $scan_inputs -sort_by_slack \
+      -group_path_count [llength $scan_inputs] -endpoint_path_count 1]
+    if {[llength $ends]} {
+      out [format "  hold timed on %d of their %d scan inputs, worst %.1f" [llength $ends] [llength $scan_inputs] \
+        [get_property [lindex $ends 0] slack]]
+    }
+    if {[llength $ends] < [llength $scan_inputs]} {
+      fault "[expr {[llength $scan_inputs] - [llength $ends]}] scan inputs of the slices without a hold check in shift"
+    }
   }
 }
 puts "flat timing: constraints read after [elapsed]"
