@@ -18,3 +18,14 @@ proc tree_repair {hold_margin args} {
   check_placement
   estimate_parasitics -placement
 }
+
+# SLVT is kept for setup repair. Hold and limit repairs, which need no speed, take LVT, and the
+# libraries' own bars come back after.
+proc bar_slvt {} {
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
+
+proc free_slvt {} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $::env(DONT_USE_CELLS)
+}

@@ -7,8 +7,12 @@
 #
 # Without a buffer distance, one leaf buffer of group clock 0 drove four branches over 470 um
 # of M6 and M7, 107 ps of wire at FF, and the active register set behind it came 100 ps late.
+#
+# The slew target keeps a quarter of sign-off's 60 ps at TT in hand, and the clusters are smaller
+# to match: with a target of 60 ps and 60 um clusters, run T20 read up to 71.9 ps on 11 register
+# clock pins at TT once routed.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-	-max_skew 30 -max_slew 60 -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
+	-max_skew 30 -max_slew 45 -sink_clustering_size 40 -sink_clustering_max_diameter 50 \
 	-distance_between_buffers 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
@@ -23,6 +27,15 @@ export TOP_AXI_DELAY_TOLERANCE = 10
 export TOP_AXI_DELAY_LIMIT = 12
 export TOP_SHIFT_TAP_BUFFER = BUFx12f_ASAP7_75t_L
 
+# Slice clock pins delayed until the slices' registers meet the top's registers' mean at SS, with
+# the slice's register latency from its own final timing report. The lead is what the top's tree
+# gained on the slices' pins from the tree's placement estimate to the routed layout in run T18
+# (13 ps on the top's mean, 5 ps lost at the slices' pins).
+export TOP_SLICE_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export TOP_SLICE_CLOCK_LEAD = 18
+export TOP_SLICE_DELAY_TOLERANCE = 8
+export TOP_SLICE_DELAY_LIMIT = 8
+
 # Routing: signals on M2 to M7. The flow's repair on the global routes is
 # replaced by POST_GLOBAL_ROUTE_TCL, because its repair_design ran for over
 # seven minutes without an end at this size. Hold is repaired to 5 ps there,
@@ -34,6 +47,9 @@ export HOLD_SLACK_MARGIN = 5
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt.tcl
 export TOP_GRT_REPAIR_ARGS = $(ROUTER_REPAIR_ARGS)
 export PRE_FILLCELL_TCL = $(ROUTER_ROUTED_REPAIR)
+export TOP_ROUTED_CLOCK_SLEW = 45
+export TOP_VT_RECOVERY_SLACK = 50
+export TOP_VT_RECOVERY_BATCH = 500
 
 # the routed slices in the GDS; their SRAMs stay the kit's empty stubs
 export ADDITIONAL_GDS = $(TOP_SLICE_GDS)

@@ -155,3 +155,42 @@ proc align_shift_tap {cell} {
   set_dont_touch $buffer
   utl::info FLW 934 "clock align: [llength $taps] inputs of [$mux getName] moved to the output of [$gate getName]"
 }
+
+# Slice clocks against the top's registers.
+#
+# The tree builder balances a slice's clock pin against the span of its view's insertion delay,
+# whose low end is the SRAMs' early clock, so the slice's registers came out 19 to 50 ps ahead
+# of the top's registers once routed (run T18), and the prediction inputs, whose budgets count
+# from the top's mean, missed setup. Each slice's pin is delayed one buffer at a time until its
+# registers' mean, the pin's midway arrival plus the slice's own register latency, is within
+# the tolerance of the top's mean plus the lead that the top's tree gains on its routed wires.
+proc align_slice_clocks {cell corner latency lead tolerance limit} {
+  set block [ord::get_db_block]
+  set target [expr {[align_register_mean clk $corner] + $lead}]
+  set count 0
+  foreach slice [top_slices] {
+    set pin [get_pins $slice/clk]
+    set iterm [[$block findInst $slice] findITerm clk]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "clock align: no location for $slice/clk" }
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+    set buffers {}
+    while {1} {
+      lassign [top_clock_arrival $pin $corner] clock early late
+      set gap [expr {$target - (($early + $late) / 2.0 + $latency)}]
+      if {$gap <= $tolerance} break
+      if {[llength $buffers] == $limit} {
+        utl::error FLW 936 [format "clock align: %s still %.1f ps ahead after %d buffers" $slice $gap $limit]
+      }
+      lappend buffers [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+        -buffer_name clkbuf_slice_delay -net_name clknet_slice_delay]
+      estimate_parasitics -placement
+    }
+    utl::info FLW 935 [format "clock align: %s, %d buffers, registers %.1f ps from the target at %s" \
+      $slice [llength $buffers] [expr {-$gap}] $corner]
+    if {[llength $buffers]} { set_dont_touch $buffers }
+    incr count [llength $buffers]
+  }
+  return $count
+}

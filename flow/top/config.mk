@@ -20,6 +20,7 @@ export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
 export ADDITIONAL_LIBS = $(TOP_SLICE_SLOW_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST_LIB)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TOP_SLICE_TYP_LIB)
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/rc.tcl
 
 # floorplan: outline, slices and ports from flow/top/floorplan.py

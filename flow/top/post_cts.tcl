@@ -12,6 +12,14 @@ top_report $::env(REPORTS_DIR)/4_cts_tree.rpt func
 # tree delayed to the core tree
 align_shift_tap $::env(TOP_SHIFT_TAP_BUFFER)
 align_axi_clock $::env(TOP_AXI_DELAY_BUFFER) slow $::env(TOP_AXI_DELAY_TOLERANCE) $::env(TOP_AXI_DELAY_LIMIT)
+
+# slice clock pins against the top's registers
+set report [read [open $::env(TOP_SLICE_TIMING_REPORT)]]
+if {![regexp -line {^\s+slow\s+\d+ registers, latency \S+ to \S+, mean ([0-9.]+)} $report -> slice_latency]} {
+  error "post_cts: no slow register latency in $::env(TOP_SLICE_TIMING_REPORT)"
+}
+align_slice_clocks $::env(TOP_SLICE_DELAY_BUFFER) slow $slice_latency $::env(TOP_SLICE_CLOCK_LEAD) \
+  $::env(TOP_SLICE_DELAY_TOLERANCE) $::env(TOP_SLICE_DELAY_LIMIT)
 detailed_placement
 estimate_parasitics -placement
 top_report $::env(REPORTS_DIR)/4_cts_aligned.rpt func
@@ -27,10 +35,14 @@ check_chains $::env(SCAN_CHAIN_FILE)
 modes_load estimate_parasitics -placement
 
 # limits with margin, then setup
+bar_slvt
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+free_slvt
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
 # Hold alone with the hold buffers. Freed for setup repair as well, they
 # served there as slow buffers on long wires.
+bar_slvt
 tree_repair $::env(TOP_CTS_HOLD_MARGIN) -hold
+free_slvt
 modes_report $::env(REPORTS_DIR)/4_cts_timing.rpt

@@ -133,12 +133,35 @@ proc top_clock_lines {} {
   return $lines
 }
 
+# Worst clock-pin slews of the top's registers over the corners loaded, against the 60 ps that
+# sign-off allows at TT
+proc top_clock_slew_lines {} {
+  set block [ord::get_db_block]
+  set slews {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    lappend slews [list [expr {[get_property $pin slew_max] * 1.0}] [get_full_name $pin]]
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set over 0
+  foreach entry $slews { if {[lindex $entry 0] > 60.0} { incr over } }
+  set lines [list [format "Register clock-pin slew at %s: worst %.1f ps, %d of %d pins over 60 ps" \
+    [join [top_corners] ,] [lindex $slews 0 0] $over [llength $slews]]]
+  foreach entry [lrange $slews 0 4] {
+    lappend lines [format "  %.1f  %s" {*}$entry]
+  }
+  return $lines
+}
+
 proc top_report {path mode} {
   set out [open $path w]
   puts $out "Slack by mode and corner, ps"
   puts $out [join [top_slack_lines $mode] \n]
   puts $out ""
   puts $out [join [top_clock_lines] \n]
+  puts $out ""
+  puts $out [join [top_clock_slew_lines] \n]
 
   lassign [stage_cell_area] count area slvt
   puts $out [format "\nStandard cells: %d, %.1f um2 (taps and fillers left out), %d SLVT (%.1f%%)" \

@@ -25,14 +25,17 @@ SLICE_VIEWS ?= $(abspath $(BUILD))/slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/cwe_slice.lef
 SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/cwe_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/cwe_slice_fast.lib
+SLICE_TYP_LIB ?= $(SLICE_VIEWS)/cwe_slice_typ.lib
 SLICE_GDS ?= $(abspath $(BUILD))/slice/results/asap7/cwe_slice/base/6_final.gds
+SLICE_TIMING_REPORT ?= $(abspath $(BUILD))/slice/reports/asap7/cwe_slice/base/7_timing_func_slow.rpt
 TOP_LIMITS := $(TOP_ROOT)/signoff/cwe_top.limits.toml
 
 TOP_CONFIG = $(TOP_FLOW)/config.mk
 TOP_ORFS_VARIABLES = NUM_CORES=$(NUM_CORES) \
 	TOP_NETLIST_FILE=$(abspath $(TOP_NETLIST)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
 	TOP_SLICE_LEF=$(abspath $(SLICE_LEF)) TOP_SLICE_SLOW_LIB=$(abspath $(SLICE_SLOW_LIB)) \
-	TOP_SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB)) TOP_SLICE_GDS=$(abspath $(SLICE_GDS))
+	TOP_SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB)) TOP_SLICE_GDS=$(abspath $(SLICE_GDS)) \
+	TOP_SLICE_TIMING_REPORT=$(abspath $(SLICE_TIMING_REPORT)) TOP_SLICE_TYP_LIB=$(abspath $(SLICE_TYP_LIB))
 ORFS_TOP = $(call orfs,TOP)
 
 # read by every stage
@@ -113,7 +116,9 @@ TOP_BACKEND = $(TOP_FLOW)/backend.mk $(TOP_FLOW)/reports.tcl $(TOP_FLOW)/clock_a
 $(TOP_RESULTS)/3_place.sdc: $(TOP_RESULTS)/3_place.odb ;
 
 # clock tree and repair against it
-$(eval $(call layout_step,TOP,4_1_cts,3_place.odb 3_place.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_cts.tcl $(TOP_SDC)))
+$(eval $(call layout_step,TOP,4_1_cts,3_place.odb 3_place.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_cts.tcl $(TOP_SDC) \
+	$(SLICE_TIMING_REPORT)))
+$(TOP_STAMPS)/4_1_cts.inputs: | $(SLICE_TIMING_REPORT)
 $(TOP_RESULTS)/4_cts.sdc: $(TOP_RESULTS)/4_1_cts.odb ;
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb
@@ -123,7 +128,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb
 $(eval $(call layout_step,TOP,5_1_grt,4_cts.odb 4_cts.sdc,$(TOP_BACKEND) $(TOP_FLOW)/post_grt.tcl))
 $(TOP_RESULTS)/5_1_grt.sdc: $(TOP_RESULTS)/5_1_grt.odb ;
 $(eval $(call layout_step,TOP,5_2_route,5_1_grt.odb 5_1_grt.sdc,$(TOP_BACKEND)))
-$(eval $(call layout_step,TOP,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(TOP_BACKEND) $(ROUTER_ROUTED_REPAIR)))
+$(eval $(call layout_step,TOP,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(TOP_BACKEND) $(ROUTER_ROUTED_REPAIR) \
+	$(TOP_FLOW)/vt_recovery.tcl))
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(ORFS_TOP) do-5_route do-5_route.sdc
 $(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_route.odb ;
@@ -148,9 +154,12 @@ $(TOP_REPORTS)/$(1)_timing_$(2)_$(3).rpt: $(TOP_STAMPS)/timing_$(1).inputs
 	$$(ORFS_TOP) run RUN_SCRIPT=$(TOP_FLOW)/mode_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing_$(2)_$(3) \
 	  TIMING_STAGE=$(1) SIGNOFF_MODE=$(2) CORNERS=$(3)
 endef
-$(foreach stage,4_cts 6_final,$(foreach mode,func shift,$(foreach corner,slow fast, \
+# The final parasitics are timed at TT too, for the clock-pin slew that sign-off limits there.
+top_timing_corners = slow $(if $(filter 6_final,$(1)),typ) fast
+$(foreach stage,4_cts 6_final,$(foreach mode,func shift,$(foreach corner,$(call top_timing_corners,$(stage)), \
 	$(eval $(call top_timing,$(stage),$(mode),$(corner))))))
-top_timing_files = $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_REPORTS)/$(1)_timing_$(mode)_$(corner).rpt))
+top_timing_files = $(foreach mode,func shift,$(foreach corner,$(call top_timing_corners,$(1)), \
+	$(TOP_REPORTS)/$(1)_timing_$(mode)_$(corner).rpt))
 
 .PHONY: cts-top route-top gds-top timing-cts-top timing-top top
 cts-top: $(TOP_RESULTS)/4_cts.odb
