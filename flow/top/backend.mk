@@ -17,6 +17,11 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
+
+# Nets longer than this are cut by the repair of the design after the tree, since a single
+# buffer's net of 130 um or more broke the slew limit once routed (run T22). On the global routes
+# the same repair, with their pessimistic slews, put in 35,632 buffers (run T24).
+export TOP_MAX_WIRE_LENGTH = 100
 export TOP_CTS_HOLD_MARGIN = 10
 export TOP_SLICE_VIEWS = $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
 

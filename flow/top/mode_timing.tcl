@@ -20,6 +20,11 @@ if {$stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
+# the slice's view at TT, for the slice clock lines of that corner's report
+if {$corner eq "typ"} {
+  set ::env(TOP_SLICE_VIEWS) [concat $::env(TOP_SLICE_VIEWS) $::env(TOP_SLICE_TYP_LIB)]
+}
+
 set report $::env(REPORTS_DIR)/${stage}_timing_${mode}_${corner}.rpt
 top_report $report $mode
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $report

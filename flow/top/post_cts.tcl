@@ -36,7 +36,8 @@ modes_load estimate_parasitics -placement
 
 # limits with margin, then setup
 bar_slvt
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 free_slvt
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 

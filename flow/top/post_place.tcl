@@ -4,6 +4,11 @@
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design_helper
+
+# Input port buffers stay as sized here. In run T22 a later repair took out the buffer of
+# pred1_valid, which left the port on the mode's AND gate. The output buffers stay free, since the
+# chain order after the tree reconnects those of the scan outputs.
+set_dont_touch [get_cells -quiet -filter "name =~ input*" *]
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,7 @@
 # SLVT cells back to LVT of the same size where setup keeps its slack. Only the master changes,
 # so no wire moves and the routed layout stays as it is. Cells go in batches, those with the
 # most slack first, and a batch that takes setup below the given slack, or below where it was,
-# or adds to the failing total, is taken back.
+# or adds over 5 ps to the failing total since the start, is taken back.
 proc vt_recover {least_slack keep batch} {
   set block [ord::get_db_block]
   set worst [worst_slack -max]
@@ -30,11 +30,10 @@ proc vt_recover {least_slack keep batch} {
   for {set first 0} {$first < [llength $candidates]} {incr first $batch} {
     set group [lrange $candidates $first [expr {$first + $batch - 1}]]
     foreach entry $group { replace_cell [lindex $entry 1] [lindex $entry 3] }
-    if {[worst_slack -max] < min($worst, $keep) || [total_negative_slack -max] < $total - 1.0} {
+    if {[worst_slack -max] < min($worst, $keep) || [total_negative_slack -max] < $total - 5.0} {
       foreach entry $group { replace_cell [lindex $entry 1] [lindex [get_lib_cells */[lindex $entry 2]] 0] }
       continue
     }
-    set total [total_negative_slack -max]
     incr swapped [llength $group]
   }
   utl::info FLW 971 [format "SLVT recovery: %d of %d candidates with %.0f ps of slack back to LVT; setup WNS %.1f ps" \
