@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 set extraction [list -ext_model_file $::env(RCX_RULES)]
 
 # The tree's skew rose from 38 ps on the placement estimate to 77 ps once routed in run T18, and
-# the evaluator's misses there came from it. The slices' delay buffers are kept as they are.
+# the evaluator's misses there came from it. A round that loses setup slack is undone.
 repair_clock_tree -max_slew $::env(TOP_ROUTED_CLOCK_SLEW) -judge_by worst_slack -extract_args $extraction
 extract_parasitics -for_timing {*}$extraction
 top_report $::env(REPORTS_DIR)/5_3_routed_tree.rpt func
@@ -31,6 +31,11 @@ repair_routed_timing -rounds 2 -setup_margin 5 -hold_margin 3 -repair_args -skip
 set_dont_use [get_lib_cells */HB*]
 repair_routed_timing -rounds 4 -skip_hold -all_gains -setup_margin 5 \
   -design_args {-slew_margin 10 -cap_margin 10} -extract_args $extraction
+
+# In run T22 those rounds put in over 2,000 repeaters each and were undone, with 89 pins still
+# past the libraries' own limits. These rounds repair those pins alone.
+repair_routed_timing -rounds 2 -skip_hold -all_gains -setup_margin 5 \
+  -design_args {-slew_margin 0 -cap_margin 0} -extract_args $extraction
 free_slvt
 
 # SLVT back to LVT of the same footprint wherever setup keeps its slack, which moves no wire.
