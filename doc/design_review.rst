@@ -7,7 +7,8 @@ and were given only the requirements and the plan, each looking for one
 kind of fault (ordinary operation O, limits and mode changes L, budgets B).
 A second review of the plan added R1 and R2. A third, of the interface
 budgets, the grouped north edge and the placement of the recon stages, added
-C1 to C7. The fix column gives the plan
+C1 to C7. D1 and D2 are faults of the plan that the top's closure runs
+showed, entered here with their fixes. The fix column gives the plan
 as it now stands in the Antalya-CWE specification and the Antalya-CWE
 interface, and no requirement was eased to close a finding.
 
@@ -276,3 +277,24 @@ interface, and no requirement was eased to close a finding.
      - None needed: the slice's constraints give every input a minimum delay
        of 0, so hold is repaired inside the slice.
      - Slice sign-off hold at FF, run R5.
+   * - D1
+     - The plan counted every budget from the registers' mean clock but left
+       the slices' clock pins to the tree builder, which balanced them
+       against the SRAMs' early clock in the slice view. Slice 3's registers
+       ran about 50 ps ahead of the top's once routed, and
+       ``pred3_valid`` missed setup by 29.2 ps (run T20).
+     - serious
+     - The plan has a clock latency budget (specification, section Clock
+       latency): the flow delays each slice's pin until its registers meet
+       the top's mean, and the hold repair pads the inputs that this takes
+       below the margin.
+     - Top sign-off slack, run T23.
+   * - D2
+     - The slice's constraints loaded every output with 5 fF, while the link
+       outputs drive up to 25.7 fF of the top's wire. The slice drove them
+       with its smallest cells, and 37 slice outputs broke the slew limit
+       and two the load limit in the top (run T20).
+     - minor
+     - The link outputs carry a 30 fF load in the slice's constraints
+       (specification, section Interface budgets).
+     - Slice sign-off, run R8; top sign-off electrical, run T23.

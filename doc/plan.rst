@@ -297,6 +297,48 @@ other way. The downstream flop is then clocked 1 ns before the upstream one,
 the designed skew adds to hold margin, and the timer's default relation is
 the intended one.
 
+Clock latency
+~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the registers, so
+the slices' registers must meet the top's. The top's tree reaches its own
+registers at about 455 ps at SS and 270 ps at FF. Behind its clock pin a
+slice takes 221.5 ps at SS and 134.6 ps at FF to its registers' mean (run
+S5). The tree builder balances a slice's pin against its view's insertion
+delay, whose low end is the SRAMs' early clock, and in run T20 that left
+slice 3's registers about 50 ps ahead of the top's at SS (midway arrivals).
+After the tree the flow therefore delays each slice's pin with buffers until
+the pin's arrival plus the slice's own latency lies within 8 ps of the top's
+mean plus 18 ps, at SS on the placement estimate. The 18 ps are what the
+top's tree gained on the slices' pins from that estimate to the routed
+layout in run T18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - top registers' mean, routed (run T22)
+     - 456.3 ps
+     - 269.4 ps
+   * - slice pin to the slice registers' mean (run S5)
+     - 221.5 ps
+     - 134.6 ps
+   * - slice pins, routed (run T22)
+     - 227 to 268 ps
+     - 135 to 161 ps
+   * - slice registers against the top's mean, routed (run T22)
+     - +11 to +16 ps
+     - +11 to +16 ps
+
+A slice clocked late takes that time from the links out of the slice and
+gives it to the prediction inputs and the links into it, and it asks the
+same of hold the other way. In run T18 the links out of the slices had
+149 ps of setup to spare at SS, and the inputs into them 19 ps of hold at
+FF, most of it on the prediction data. The hold repair pads the inputs that
+the alignment takes below the margin.
+
 Interface budgets
 ~~~~~~~~~~~~~~~~~
 
@@ -346,6 +388,11 @@ two columns.
      - none for a slice chain; 500 ps to or from a top flop otherwise
      - 470 ps
      - 500 ps
+
+The link outputs run up to about 160 um across the top before their first
+load, 25.7 fF at SS in run T20. The slice's constraints give them a load of
+30 fF, so that the slice's own drivers meet the slew limit into that wire,
+and the top cuts any net over 100 um with a repeater.
 
 The prediction inputs are the tight case. For a south-row slice the wire
 runs from the north edge over the north slice and the spine to the far edge
