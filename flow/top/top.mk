@@ -130,8 +130,27 @@ $(TOP_RESULTS)/5_1_grt.sdc: $(TOP_RESULTS)/5_1_grt.odb ;
 $(eval $(call layout_step,TOP,5_2_route,5_1_grt.odb 5_1_grt.sdc,$(TOP_BACKEND)))
 $(eval $(call layout_step,TOP,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(TOP_BACKEND) $(ROUTER_ROUTED_REPAIR) \
 	$(TOP_FLOW)/vt_recovery.tcl))
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
+# ECO on the routed database: the last misses that sign-off reads, timed on the open extractor's
+# parasitics, which need the layout as DEF
+TOP_EXTRACTOR ?= $(shell command -v openroad)
+TOP_ECO_SETTINGS = TOP_ECO_HOLD_MARGIN=3 TOP_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+	TOP_ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L TOP_ECO_PORT_BUFFER=BUFx6f_ASAP7_75t_SL
+TOP_ECO_FILES = ECO_DEF=$(TOP_RESULTS)/5_route.odb.def ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
+	ECO_HOLD_LIST=$(TOP_RESULTS)/5_4_eco_fast.txt ECO_SLEW_LIST=$(TOP_RESULTS)/5_4_eco_slow.txt
+$(eval $(call layout_stamp,TOP,5_4_eco,5_3_fillcell.odb 5_1_grt.sdc,$(TOP_BACKEND) $(TOP_FLOW)/eco.tcl \
+	$(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco_find.tcl $(TOP_SDC),$(TOP_ECO_SETTINGS)))
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/5_4_eco.inputs
 	$(ORFS_TOP) do-5_route do-5_route.sdc
+	$(ORFS_TOP) 5_route.odb.def
+	$(ORFS_TOP) run RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  OPENROAD_EXE=$(TOP_EXTRACTOR) $(TOP_ECO_FILES)
+	for corner in fast slow; do \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(TOP_FLOW)/eco_find.tcl RUN_LOG_NAME_STEM=5_4_eco_find_$$corner \
+	    OPENROAD_EXE=$(TOP_EXTRACTOR) ECO_CORNER=$$corner ECO_LIST=$(TOP_RESULTS)/5_4_eco_$$corner.txt \
+	    $(TOP_ECO_FILES) $(TOP_ECO_SETTINGS) || exit 1; \
+	done
+	$(ORFS_TOP) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_FILES) $(TOP_ECO_SETTINGS)
+	rm -f $(TOP_RESULTS)/5_route.odb.def
 $(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_route.odb ;
 
 # final database, DEF, netlist and parasitics, then the GDS with the slices'
