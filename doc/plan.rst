@@ -302,16 +302,16 @@ Clock latency
 
 Every port budget counts from the mean clock arrival at the registers, so
 the slices' registers must meet the top's. The top's tree reaches its own
-registers at about 455 ps at SS and 270 ps at FF. Behind its clock pin a
-slice takes 221.5 ps at SS and 134.6 ps at FF to its registers' mean (run
-S5). The tree builder balances a slice's pin against its view's insertion
-delay, whose low end is the SRAMs' early clock, and in run T20 that left
-slice 3's registers about 50 ps ahead of the top's at SS (midway arrivals).
-After the tree the flow therefore delays each slice's pin with buffers until
-the pin's arrival plus the slice's own latency lies within 8 ps of the top's
-mean plus 18 ps, at SS on the placement estimate. The 18 ps are what the
-top's tree gained on the slices' pins from that estimate to the routed
-layout in run T18.
+registers at about 510 ps at SS and 297 ps at FF once routed. Behind its
+clock pin a slice takes 221.5 ps at SS and 134.6 ps at FF to its registers'
+mean (run S5). The tree builder balances a slice's pin against its view's
+insertion delay, whose low end is the SRAMs' early clock, and in run T20
+that left slice 3's registers about 50 ps ahead of the top's at SS
+(midway arrivals). After the tree the flow therefore delays each slice's pin
+with buffers until the pin's arrival plus the slice's own latency lies
+within 8 ps of the top's mean plus 18 ps, at SS on the placement estimate.
+The 18 ps are what the top's tree gained on the slices' pins from that
+estimate to the routed layout in run T18.
 
 .. list-table::
    :header-rows: 1
@@ -319,18 +319,18 @@ layout in run T18.
    * - figure
      - SS
      - FF
-   * - top registers' mean, routed (run T22)
-     - 456.3 ps
-     - 269.4 ps
+   * - top registers' mean, routed (run T25, kept by run T26)
+     - 511.3 ps
+     - 297.1 ps
    * - slice pin to the slice registers' mean (run S5)
      - 221.5 ps
      - 134.6 ps
-   * - slice pins, routed (run T22)
-     - 227 to 268 ps
-     - 135 to 161 ps
-   * - slice registers against the top's mean, routed (run T22)
-     - +11 to +16 ps
-     - +11 to +16 ps
+   * - slice pins, routed (run T25, kept by run T26)
+     - 261 to 322 ps
+     - 152 to 186 ps
+   * - slice registers against the top's mean, routed (run T25, kept by run T26)
+     - -10.4 to +11.9 ps
+     - -0.6 to +11.4 ps
 
 A slice clocked late takes that time from the links out of the slice and
 gives it to the prediction inputs and the links into it, and it asks the

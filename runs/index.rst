@@ -518,3 +518,147 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`own_checks`
+   * - S5
+     - 58963a7
+     - slice
+     - layout to GDS with a 30 fF load on the link outputs
+     - +39.7
+     - 0
+     - +8.2 (FF)
+     - n/a
+     - 0
+     - 20,380
+     - 3,151
+     - :doc:`top_closure3`
+   * - R8
+     - 58963a7
+     - slice
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +45.2 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - n/a
+     - 0 (DRC pass)
+     - 20,380
+     - 3,153
+     - :doc:`top_closure3`
+   * - R9
+     - 58963a7
+     - slice
+     - whole sign-off of the shift configuration, SIGNOFF OPEN (power, ir: 'tool:' rows), recorded
+     - +45.2 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - n/a
+     - 0 (DRC pass)
+     - 20,380
+     - 3,153
+     - :doc:`top_closure3`
+   * - T22
+     - 47ec1c5
+     - top
+     - routed, GDS
+     - -1.3 (routed repair)
+     - -1.3
+     - +2.7 (FF, routed repair)
+     - n/a
+     - 0
+     - 55,909
+     - 8,977
+     - :doc:`top_closure3`
+   * - T23
+     - 47ec1c5 (layout of T22)
+     - top
+     - sign-off slack and electrical: slack met, 65 slew pins and one unbuffered port
+     - met (sign-off)
+     - 0
+     - met
+     - n/a
+     - n/a
+     - 55,909
+     - 8,977
+     - :doc:`top_closure3`
+   * - T24
+     - cb6a985 with a trial
+     - top
+     - global route, stopped (35,632 buffers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - n/a
+     - n/a
+     - :doc:`top_closure3`
+   * - T25
+     - 1e17483
+     - top
+     - routed, GDS; sign-off slack and electrical: hold -6.3 ps at FF on 5 endpoints, 2 slew pins, one unbuffered port
+     - +6.3 (routed repair); met (sign-off)
+     - 0
+     - -6.3 (FF, sign-off)
+     - n/a
+     - 0
+     - 58,371
+     - 8,936
+     - :doc:`top_closure3`
+   * - T26
+     - 3dc2017
+     - top
+     - ECO on T25's routed database, routed, GDS (layout of record)
+     - see T27
+     - n/a
+     - see T27
+     - n/a
+     - 0
+     - 58,396
+     - 8,937
+     - :doc:`top_closure3`
+   * - T27
+     - 3dc2017 (layout of T26)
+     - top
+     - sign-off slack and electrical, all met
+     - +14.3 (sign-off)
+     - 0
+     - +3.9 (FF, func); +4.5 (FF, shift)
+     - n/a
+     - n/a
+     - 58,396
+     - 8,937
+     - :doc:`top_closure3`
+   * - T28
+     - 3dc2017 (layout of T26)
+     - top
+     - sign-off slack and electrical of cwe_top-shift, all met
+     - +14.3 (sign-off)
+     - 0
+     - +3.9 (FF, func); +4.5 (FF, shift)
+     - n/a
+     - n/a
+     - 58,396
+     - 8,937
+     - :doc:`top_closure3`
+   * - T29
+     - 3dc2017 (layout of T26)
+     - top
+     - sign-off clocks and levels, running when recorded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 58,396
+     - 8,937
+     - :doc:`top_closure3`
+   * - O4
+     - 3dc2017
+     - both
+     - own checks on S5 and T26: target checks and flat timing fail (one item each), the rest pass
+     - -27.2 (flat)
+     - -198.4 (flat)
+     - +0.8 (FF, flat)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure3`
