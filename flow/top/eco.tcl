@@ -1,7 +1,7 @@
 # The last misses that sign-off reads on the routed top, mended in place on the routed database,
 # each by a cell or two: input ports without a buffer, the hold endpoints and slew pins that the
-# open extractor's parasitics show (eco_find.tcl). A broad repair was tried first, and its
-# thousands of cells took setup from +6 to -164 ps (run T26).
+# open extractor's parasitics show (eco_find.tcl). A first trial that ran the repairs here put in
+# 5,863 cells and read setup at -164 ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
