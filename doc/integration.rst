@@ -209,13 +209,14 @@ Open items that affect integration
 The design is not signed off, and these misses of the top bear on the
 chip (each with its figure in ``signoff/pending``):
 
-- Setup in func mode at SS misses by up to 26 ps inside the top on the
-  flow's own extraction (run T18), and hold by up to 8 ps at FF in both
-  modes. The port budgets above are not eased.
-- The routed repair still counts pins over the libraries' slew and load
-  limits.
-- The top's shift configuration has no whole sign-off run on the final
-  layout; its drop in shift is the project's vectorless estimate (1.525%
-  on VDD against 1.9%).
+- Sign-off's setup, hold, slew and load checks pass on the top's layout
+  of record (run T26: setup +14.3 ps at SS, hold +3.9 ps at FF), but its
+  clocks and levels checks and the whole runs of both top configurations
+  had not reported on it; the port budgets above are not eased.
+- The slice's link outputs are driven for a 30 fF load, and the slice's
+  pins move when the slice is laid out again, which moves the top's north
+  port runs with them (up to 3.1 um past a slice's edge in run T26).
+- The top's drop in shift is the project's vectorless estimate (1.014% on
+  VDD against 1.9%, run O4).
 - The AXI-domain flops capture in a scan test only when ``axi_clk`` rises
   at the single open capture edge (section Scan).
