@@ -80,3 +80,6 @@ slowdown of the func audit by more than about 1.6 times would reach the
 four hours that the top's patience of 4 allows a session. No sign-off run
 has recorded its memory, so the six cores a run rest on an assumed 3.5 GB a
 job at most.
+The memory of a whole run was sampled once since: run R8 (``cwe_slice`` at
+``-j 4``) peaked at 6.6 GB, summed over its processes every 10 seconds. No
+top run's memory has been measured.
