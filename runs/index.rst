@@ -662,3 +662,15 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`top_closure3`
+   * - C5
+     - 8ab5077
+     - both
+     - CI in a fresh clone, passed, 18 min 39 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure3`

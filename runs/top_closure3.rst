@@ -36,6 +36,7 @@ T27     3dc2017   cwe_top, slack and electrical, on T26       every check met
 T28     3dc2017   cwe_top-shift, slack and electrical, T26    every check met
 T29     3dc2017   cwe_top, clocks and levels, on T26          see below
 O4      3dc2017   own checks on S5 and T26                    see below
+C5      8ab5077   ``make ci`` in a fresh clone, empty HOME    passed in 18 min 39 s
 ======  ========  ==========================================  =======================================
 
 Clock structure
