@@ -674,3 +674,15 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`top_closure3`
+   * - T30
+     - 3dc2017 (layout of T26)
+     - top
+     - sign-off equivalence, LVS, routing, power and IR drop, all passed (26.6 mW, 0.90% VDD, 1.06% VSS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 58,396
+     - 8,937
+     - :doc:`top_closure3`

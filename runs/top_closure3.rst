@@ -35,6 +35,8 @@ T26     3dc2017   ECO stage on T25's routed database          routed, GDS, 25 ce
 T27     3dc2017   cwe_top, slack and electrical, on T26       every check met
 T28     3dc2017   cwe_top-shift, slack and electrical, T26    every check met
 T29     3dc2017   cwe_top, clocks and levels, on T26          see below
+T30     3dc2017   cwe_top, equiv, lvs, routing, power, ir     all passed: the ECO's netlist equal
+                  on T26                                      to the RTL, 0.90% VDD, 1.06% VSS
 O4      3dc2017   own checks on S5 and T26                    see below
 C5      8ab5077   ``make ci`` in a fresh clone, empty HOME    passed in 18 min 39 s
 ======  ========  ==========================================  =======================================
