@@ -212,7 +212,7 @@ chip (each with its figure in ``signoff/pending``):
 - Sign-off's setup, hold, slew and load checks pass on the top's layout
   of record (run T26: setup +14.3 ps at SS, hold +3.9 ps at FF), but its
   clocks and levels checks and the whole runs of both top configurations
-  had not reported on it; the port budgets above are not eased.
+  have not judged it; the port budgets above are not eased.
 - The slice's link outputs are driven for a 30 fF load, and the slice's
   pins move when the slice is laid out again, which moves the top's north
   port runs with them (up to 3.1 um past a slice's edge in run T26).

@@ -641,7 +641,7 @@ change needs a reason from a report, a review or a failing test.
    * - T29
      - 3dc2017 (layout of T26)
      - top
-     - sign-off clocks and levels, running when recorded
+     - sign-off clocks and levels, stopped unreported after 110 minutes in the func audit
      - n/a
      - n/a
      - n/a

@@ -34,7 +34,8 @@ T26     3dc2017   ECO stage on T25's routed database          routed, GDS, 25 ce
                                                               routing violation; layout of record
 T27     3dc2017   cwe_top, slack and electrical, on T26       every check met
 T28     3dc2017   cwe_top-shift, slack and electrical, T26    every check met
-T29     3dc2017   cwe_top, clocks and levels, on T26          see below
+T29     3dc2017   cwe_top, clocks and levels, on T26          stopped after 110 minutes in the func
+                                                              audit, unreported
 T30     3dc2017   cwe_top, equiv, lvs, routing, power, ir     all passed: the ECO's netlist equal
                   on T26                                      to the RTL, 0.90% VDD, 1.06% VSS
 O4      3dc2017   own checks on S5 and T26                    see below
@@ -250,10 +251,12 @@ parasitics. This was not fixed.
 Not done in this round
 ----------------------
 
-- Run T29 (clocks and levels on run T26) was still running when these
-  records were written; the pending rows of clocks and levels stay until
-  it reports. The flow's own TT session reads the register clock-pin slew
-  at 50.4 ps at worst on run T25's clock nets.
+- Run T29 (clocks and levels on run T26) was stopped after 110 minutes,
+  its func audit about half way (48,945 lines against 83,558 in run T20)
+  and the shift audit not begun, so sign-off has not judged the clock-pin
+  slew, port skew or levels of run T26. The pending rows of clocks and
+  levels stay. The flow's own TT session reads the register clock-pin slew
+  at 50.4 ps at worst on run T25's clock nets, which run T26 keeps.
 - The AXI domain's lateness in shift was measured and classified, not
   removed; with setup met no RTL change was made.
 - The slice's pins are not fixed in place, so a re-laid slice moves the
