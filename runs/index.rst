@@ -686,3 +686,15 @@ change needs a reason from a report, a review or a failing test.
      - 58,396
      - 8,937
      - :doc:`top_closure3`
+   * - C6
+     - 781d745
+     - both
+     - CI in a fresh clone, passed, 19 min 0 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure3`

@@ -40,6 +40,7 @@ T30     3dc2017   cwe_top, equiv, lvs, routing, power, ir     all passed: the EC
                   on T26                                      to the RTL, 0.90% VDD, 1.06% VSS
 O4      3dc2017   own checks on S5 and T26                    see below
 C5      8ab5077   ``make ci`` in a fresh clone, empty HOME    passed in 18 min 39 s
+C6      781d745   ``make ci`` in a fresh clone, empty HOME    passed in 19 min 0 s
 ======  ========  ==========================================  =======================================
 
 Clock structure
