@@ -33,11 +33,11 @@ export TOP_AXI_DELAY_LIMIT = 12
 export TOP_SHIFT_TAP_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Slice clock pins delayed until the slices' registers meet the top's registers' mean at SS, with
-# the slice's register latency from its own final timing report. The lead is what the top's tree
-# gained on the slices' pins from the tree's placement estimate to the routed layout in run T18
-# (13 ps on the top's mean, 5 ps lost at the slices' pins).
+# the slice's register latency from its own final timing report. The 18 ps of allowance are what
+# the top's tree gained on the slices' pins from the tree's placement estimate to the routed layout
+# in run T18 (13 ps on the top's mean, 5 ps lost at the slices' pins).
 export TOP_SLICE_DELAY_BUFFER = BUFx2_ASAP7_75t_L
-export TOP_SLICE_CLOCK_LEAD = 18
+export TOP_SLICE_CLOCK_ALLOWANCE = 18
 export TOP_SLICE_DELAY_TOLERANCE = 8
 export TOP_SLICE_DELAY_LIMIT = 8
 

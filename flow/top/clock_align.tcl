@@ -163,10 +163,10 @@ proc align_shift_tap {cell} {
 # of the top's registers once routed (run T18), and the prediction inputs, whose budgets count
 # from the top's mean, missed setup. Each slice's pin is delayed one buffer at a time until its
 # registers' mean, the pin's midway arrival plus the slice's own register latency, is within
-# the tolerance of the top's mean plus the lead that the top's tree gains on its routed wires.
-proc align_slice_clocks {cell corner latency lead tolerance limit} {
+# the tolerance of the top's mean plus an allowance for what the top's tree gains on its routed wires.
+proc align_slice_clocks {cell corner latency allowance tolerance limit} {
   set block [ord::get_db_block]
-  set target [expr {[align_register_mean clk $corner] + $lead}]
+  set target [expr {[align_register_mean clk $corner] + $allowance}]
   set count 0
   foreach slice [top_slices] {
     set pin [get_pins $slice/clk]

@@ -48,7 +48,8 @@ foreach port [all_inputs -no_clocks] {
   if {![llength $loads]} continue
   set buffered 1
   foreach pin $loads {
-    if {![string match {[BH]*} [get_property [get_cells -of_objects $pin] ref_name]]} { set buffered 0 }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match BUF* $master] && ![string match HB* $master]} { set buffered 0 }
   }
   if {$buffered} continue
   set box [[$block findBTerm [get_full_name $port]] getBBox]

@@ -152,11 +152,11 @@ puts "flat timing: design and parasitics read after [elapsed]"
 
 # port budgets from the top's own registers
 # The SDC counts its port budgets from the register nearest the mean clock arrival, which
-# at_mean_arrival of the sign-off helper finds. Sign-off reads the slices as macros, so its mean
-# takes the top's own registers only. Here the slices' registers would count as well, and they
-# sit earlier on the tree than the top's, so once the SDC has sourced the helper, at_mean_arrival
-# is replaced by the same ranking over the top's own registers. It takes the helper's own list of
-# registers, and a helper without that list leaves the budgets as they were, which is a fault.
+# at_mean_arrival in sign-off's SDC procedures finds. Sign-off reads the slices as macros, so its
+# mean takes the top's own registers only. Here the slices' registers would count as well, and they
+# sit earlier on the tree than the top's, so once the SDC has sourced those procedures,
+# at_mean_arrival is replaced by the same ranking over the top's own registers. It takes their own
+# list of registers, and without that list the budgets stay as they were, which is a fault.
 set budgets {}
 
 proc top_mean_arrival {clock} {

@@ -18,7 +18,7 @@ set report [read [open $::env(TOP_SLICE_TIMING_REPORT)]]
 if {![regexp -line {^\s+slow\s+\d+ registers, latency \S+ to \S+, mean ([0-9.]+)} $report -> slice_latency]} {
   error "post_cts: no slow register latency in $::env(TOP_SLICE_TIMING_REPORT)"
 }
-align_slice_clocks $::env(TOP_SLICE_DELAY_BUFFER) slow $slice_latency $::env(TOP_SLICE_CLOCK_LEAD) \
+align_slice_clocks $::env(TOP_SLICE_DELAY_BUFFER) slow $slice_latency $::env(TOP_SLICE_CLOCK_ALLOWANCE) \
   $::env(TOP_SLICE_DELAY_TOLERANCE) $::env(TOP_SLICE_DELAY_LIMIT)
 detailed_placement
 estimate_parasitics -placement

@@ -5,9 +5,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design_helper
 
-# Input port buffers stay as sized here. In run T22 a later repair took out the buffer of
-# pred1_valid, which left the port on the mode's AND gate. The output buffers stay free, since the
-# chain order after the tree reconnects those of the scan outputs.
+# Input port buffers stay as sized here, so that no later repair takes one out. This came too late
+# for pred1_valid, whose buffer the timing-driven global placement had already removed (runs T22
+# and T25); the ECO stage gives it one. The output buffers stay free, since the chain order after
+# the tree reconnects those of the scan outputs.
 set_dont_touch [get_cells -quiet -filter "name =~ input*" *]
 repair_timing_helper -setup
 detailed_placement
