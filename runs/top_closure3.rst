@@ -266,3 +266,13 @@ Not done in this round
   sign-off's on ``recon_out``.
 - ``make signoff`` with its side-by-side runs has been run only with
   stand-ins (``runs/signoff_runtime.rst``).
+- The SLVT recovery took a batch back, in run T22, when it added over 1 ps
+  to the failing total since the batch before; from run T25 on it allows
+  5 ps over the whole recovery. Run T25 had no failing setup endpoint in the
+  routed repair's reading, so the bound did not come into play there.
+- The ECO stage times func alone; shift hold after the ECO rests on sign-off
+  (run T27: +4.5 ps at FF).
+- Commit 3d048d3, after the layout of record, renames the slices' clock
+  allowance, corrects two comments and narrows the ECO's test for a port
+  buffer to BUF and HB cells (it had also taken half adders); none of it
+  changes run T26, whose ``pred1_valid`` drove an AND gate.
