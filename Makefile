@@ -47,6 +47,9 @@ $(SYNTH_DIR)/cwe_slice.inputs: FORCE
 $(SYNTH_DIR)/cwe_top.inputs: FORCE
 	@$(call digest,$(SYNTH_INPUTS) constraints/cwe_top.sdc)
 
+# synthesis at the layouts' thread count (see LAYOUT_THREADS)
+$(SYNTH_DIR)/cwe_slice.v $(SYNTH_DIR)/cwe_top.v: override NUM_CORES = $(LAYOUT_THREADS)
+
 $(SYNTH_DIR)/cwe_slice.v: $(SYNTH_DIR)/cwe_slice.inputs
 	@echo "synthesis of cwe_slice, log in $(SYNTH_DIR)/cwe_slice.log"
 	@$(call synthesize,slice,constraints/cwe_slice.sdc,$(SYNTH_DIR)/cwe_slice.log)
@@ -68,7 +71,7 @@ SLICE_FLOW := flow/slice
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 SLICE_CONFIG = $(ROOT)/$(SLICE_FLOW)/config.mk
-SLICE_ORFS_VARIABLES = CWE_ROOT=$(ROOT) CWE_SYNTH_DIR=$(abspath $(SYNTH_DIR)) NUM_CORES=$(NUM_CORES)
+SLICE_ORFS_VARIABLES = CWE_ROOT=$(ROOT) CWE_SYNTH_DIR=$(abspath $(SYNTH_DIR)) NUM_CORES=$(LAYOUT_THREADS)
 ORFS_SLICE = $(call orfs,SLICE)
 
 SLICE_COMMON = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/rc.tcl

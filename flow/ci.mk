@@ -94,18 +94,29 @@ SIGNOFF_LOGS := $(abspath $(BUILD))/signoff-logs
 # Two runs at 6 cores and the checks at 3 fill the machine's 15. No sign-off log records a
 # run's memory, so we assume at most 3.5 GB a job, above the largest seen (3.2 GB, the
 # mutants' synthesis): twelve jobs and the checks then stay under 48 GiB. The top runs keep
-# 6 cores each, for the same margin.
+# 6 cores each, for the same margin. The target's memory log measures what this assumes.
 SIGNOFF_RUN_JOBS := 6
 SIGNOFF_CHECK_THREADS := 3
 
 .PHONY: signoff layouts signoff-checks $(SIGNOFF_RUNS)
 layouts: $(SRAM_POWER_VIEW) gds-slice views-slice timing-slice gds-top
 
-# A job that never starts leaves no exit code, which counts as a failure.
-signoff: layouts
+# A job that never starts leaves no exit code, which counts as a failure. The machine's
+# memory is sampled once a minute into memory.log while this make lives, and each phase's
+# start and end go to phases.log, so that the record gives each phase's peak.
+signoff_phase = echo "$(1) $$(date -u +%FT%TZ)" >> $(SIGNOFF_LOGS)/phases.log
+signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@sh scripts/sample_memory.sh $(SIGNOFF_LOGS)/memory.log $$PPID > /dev/null 2>&1 &
+	@$(call signoff_phase,layouts start)
+	@$(MAKE) --no-print-directory layouts
+	@$(call signoff_phase,layouts end)
+	@$(call signoff_phase,slice-pair-and-checks start)
 	-@$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-run-,$(SIGNOFF_SLICE_CONFIGS)) signoff-checks
+	@$(call signoff_phase,slice-pair-and-checks end)
+	@$(call signoff_phase,top-pair start)
 	-@$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-run-,$(SIGNOFF_TOP_CONFIGS))
+	@$(call signoff_phase,top-pair end)
 	@failed=""; \
 	for name in $(SIGNOFF_CONFIGS) $(SIGNOFF_CHECKS); do \
 		[ "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 ] || failed="$$failed $$name"; \
@@ -117,11 +128,13 @@ signoff: layouts
 $(SIGNOFF_RUNS): signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "sign-off of $*, log in $(SIGNOFF_LOGS)/$*.log"
+	@$(call signoff_phase,$* start)
 	@start=$$(date +%s); \
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_RUN_JOBS) > $(SIGNOFF_LOGS)/$*.log 2>&1; \
 	status=$$?; echo $$status > $(SIGNOFF_LOGS)/$*.status; \
 	echo "sign-off of $* ended with exit $$status after $$(( ($$(date +%s) - start) / 60 )) min:"; \
 	tail -n 1 $(SIGNOFF_LOGS)/$*.log
+	@$(call signoff_phase,$* end)
 
 # The own checks, one after another. Flat timing would run two sessions at once on its own
 # thread count, so it gets the checks' share and a single job.
@@ -129,8 +142,10 @@ signoff-checks:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for check in $(SIGNOFF_CHECKS); do \
 		echo "$$check, log in $(SIGNOFF_LOGS)/$$check.log"; \
+		$(call signoff_phase,$$check start); \
 		$(MAKE) --no-print-directory -j 1 NUM_CORES=$(SIGNOFF_CHECK_THREADS) \
 			FLAT_THREADS=$(SIGNOFF_CHECK_THREADS) $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; \
 		status=$$?; echo $$status > $(SIGNOFF_LOGS)/$$check.status; \
 		echo "$$check ended with exit $$status"; \
+		$(call signoff_phase,$$check end); \
 	done

@@ -8,6 +8,11 @@
 digest = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 	{ cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
+# The layouts of record were made with eight threads a stage, and the placer, the tree
+# builder and the router repeat a result only at the same count, so synthesis and every
+# layout stage of both levels run at LAYOUT_THREADS, whatever NUM_CORES or -j say.
+LAYOUT_THREADS := 8
+
 # ORFS runs one step per call, by its do- targets, so that our rules alone
 # decide what is redone. The -o options keep it from ever synthesizing.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

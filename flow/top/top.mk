@@ -31,7 +31,7 @@ SLICE_TIMING_REPORT ?= $(abspath $(BUILD))/slice/reports/asap7/cwe_slice/base/7_
 TOP_LIMITS := $(TOP_ROOT)/signoff/cwe_top.limits.toml
 
 TOP_CONFIG = $(TOP_FLOW)/config.mk
-TOP_ORFS_VARIABLES = NUM_CORES=$(NUM_CORES) \
+TOP_ORFS_VARIABLES = NUM_CORES=$(LAYOUT_THREADS) \
 	TOP_NETLIST_FILE=$(abspath $(TOP_NETLIST)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
 	TOP_SLICE_LEF=$(abspath $(SLICE_LEF)) TOP_SLICE_SLOW_LIB=$(abspath $(SLICE_SLOW_LIB)) \
 	TOP_SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB)) TOP_SLICE_GDS=$(abspath $(SLICE_GDS)) \
