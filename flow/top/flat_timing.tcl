@@ -37,7 +37,7 @@ proc elapsed {} {
 }
 
 foreach name {SIGNOFF_MODE FLAT_CORNER FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST \
-    FLAT_SLICE_SPEF FLAT_SDC FLAT_SLICE_REPORT FLAT_REPORT} {
+    FLAT_SLICE_SPEF FLAT_SDC FLAT_SLICE_REPORT FLAT_REFERENCE FLAT_REPORT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { error "$name is not set" }
 }
 set mode $::env(SIGNOFF_MODE)
@@ -54,7 +54,7 @@ out "Slices [join $slices {, }] from the routed cwe_slice netlist, each with its
 # inputs
 out "\nInputs"
 set inputs [concat $::env(FLAT_LIBS) [list $::env(FLAT_SLICE_NETLIST) $::env(FLAT_TOP_NETLIST) \
-  $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_SPEF) $::env(FLAT_SDC) $::env(FLAT_SLICE_REPORT)]]
+  $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_SPEF) $::env(FLAT_SDC) $::env(FLAT_SLICE_REPORT) $::env(FLAT_REFERENCE)]]
 foreach path $inputs {
   if {![file readable $path] || [file size $path] == 0} {
     fault "missing or empty input $path"
@@ -150,46 +150,53 @@ foreach pin [lrange $missing 0 19] { fault "no parasitics on the net of $pin" }
 if {[llength $missing] > 20} { fault "and [expr {[llength $missing] - 20}] more drivers without parasitics" }
 puts "flat timing: design and parasitics read after [elapsed]"
 
-# port budgets from the top's own registers
-# The SDC counts its port budgets from the register nearest the mean clock arrival, which
-# at_mean_arrival in sign-off's SDC procedures finds. Sign-off reads the slices as macros, so its
-# mean takes the top's own registers only. Here the slices' registers would count as well, and they
-# sit earlier on the tree than the top's, so once the SDC has sourced those procedures,
-# at_mean_arrival is replaced by the same ranking over the top's own registers. It takes their own
-# list of registers, and without that list the budgets stay as they were, which is a fault.
+# port budgets from sign-off's reference registers
+# The SDC counts its port budgets from the register that at_mean_arrival in sign-off's SDC procedures
+# finds, and the nearest registers lie within 0.01 ps of the mean. Here that procedure takes its other
+# branch, and the slices' netlists and the router's parasitics move the arrivals by more than that, so
+# it would pick another register. Once the SDC has sourced those procedures, at_mean_arrival returns
+# the register that the reference session picked for the clock.
+set references {}
+set reference_file [open $::env(FLAT_REFERENCE)]
+set reference_lines [split [string trim [read $reference_file]] \n]
+close $reference_file
+if {[lindex $reference_lines 0] ne "# $mode $corner"} {
+  fault "$::env(FLAT_REFERENCE) is not for $mode at $corner"
+}
+foreach line [lrange $reference_lines 1 end] {
+  if {![regexp {^(\S+) (\S+)$} $line -> clock pin]} {
+    fault "unparsed line in $::env(FLAT_REFERENCE): $line"
+    continue
+  }
+  dict set references $clock $pin
+}
+if {![dict size $references]} { fault "no reference register in $::env(FLAT_REFERENCE)" }
+if {[llength $faults]} stop_here
 set budgets {}
 
-proc top_mean_arrival {clock} {
-  set sinks [::clock_arrival::sinks $clock]
-  if {![dict size $sinks]} { return [list -clock $clock] }
-  set all [dict get $sinks $::corner]
-  set own [dict filter $all script {pin latency} {
-    expr {[lindex [split [get_full_name $pin] /] 0] ni $::slices}
-  }]
-  if {![dict size $own]} { error "no register of the top is clocked by $clock" }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
-  set ranked [lmap {pin latency} $own { list [expr {abs($latency - $mean)}] [get_full_name $pin] $pin }]
-  set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
-  lappend ::budgets [format "%s from %s at %.1f, the mean of %d top registers %.1f (%.1f with all %d)" \
-    $clock [get_full_name $pin] [dict get $own $pin] [dict size $own] $mean \
-    [expr {[tcl::mathop::+ {*}[dict values $all]] / [dict size $all]}] [dict size $all]]
+proc listed_reference {clock} {
+  if {![dict exists $::references $clock]} { error "$::env(FLAT_REFERENCE) names no reference register for $clock" }
+  set name [dict get $::references $clock]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_full_name $pin] ne $name} { error "reference pin $name of $clock is not in the design" }
+  dict set ::budgets $clock $pin
   return [list -clock $clock -reference_pin $pin]
 }
 
-proc narrow_mean_arrival {args} {
-  if {[info commands at_mean_arrival] eq "" || [info commands ::clock_arrival::sinks] eq ""} return
-  proc ::at_mean_arrival {clock} { top_mean_arrival $clock }
+proc replace_mean_arrival {args} {
+  if {[info commands at_mean_arrival] eq ""} return
+  proc ::at_mean_arrival {clock} { listed_reference $clock }
 }
 
 # constraints
 # Both netlists hold their clock trees, so the SDC counts its port budgets from propagated clocks.
 set ::clock_tree_built 1
-trace add execution source leave narrow_mean_arrival
+trace add execution source leave replace_mean_arrival
 if {[catch {tee -quiet -variable sdc_log [list read_sdc $::env(FLAT_SDC)]} message]} {
   fault "the SDC stopped: $message"
   stop_here
 }
-trace remove execution source leave narrow_mean_arrival
+trace remove execution source leave replace_mean_arrival
 set_propagated_clock [all_clocks]
 out "\nConstraints: $::env(FLAT_SDC), clocks [join [lmap clock [all_clocks] {get_name $clock}] {, }]"
 # The SDC's cut at the slices' view pins names hierarchical pins here; it is replaced below.
@@ -200,8 +207,19 @@ foreach line [step_messages $sdc_log] {
   }
   out "  $line"
 }
-if {![llength $budgets]} { fault "no port budget counts from the top's own registers" }
-foreach line $budgets { out "  port budgets: $line" }
+# The two timers count an output's setup budget from different arrivals at the reference pin: this
+# one from the early arrival with reconvergence credit, openroad from the late one without. Both
+# arrivals are printed for that reason.
+dict for {clock pin} $references {
+  if {![dict exists $budgets $clock]} {
+    fault "the SDC took no port budget from $clock, for which $::env(FLAT_REFERENCE) names $pin"
+    continue
+  }
+  set reference [dict get $budgets $clock]
+  out [format "  port budgets: %s from %s, picked by at_mean_arrival in openroad (%s)" $clock $pin $::env(FLAT_REFERENCE)]
+  out [format "    clock latency of %s here %.1f early, %.1f late" $pin [get_property $reference arrival_min_rise] \
+    [get_property $reference arrival_max_rise]]
+}
 # Gaps in the constraints are listed with their first pins, and are no fault: in shift the
 # slices' scan enable stops the SRAM clock gates, which leaves the SRAMs unclocked.
 tee -quiet -variable setup_log {check_setup -verbose}
