@@ -10,7 +10,7 @@ budgets, the grouped north edge and the placement of the recon stages, added
 C1 to C7. D1 and D2 are faults of the plan that the top's closure runs
 showed, entered here with their fixes. The fix column gives the plan
 as it now stands in the Antalya-CWE specification and the Antalya-CWE
-interface, and no requirement was eased to close a finding.
+interface.
 
 .. list-table::
    :header-rows: 1
@@ -120,32 +120,35 @@ interface, and no requirement was eased to close a finding.
        chains 148 to 159 and ``axi_clk`` running (``make shift-sim-top``,
        run O2).
    * - L4
-     - The same fault as O4, found independently in the review of limits.
+     - The same fault as O4, found again in the review of limits.
      - minor
      - As O4.
      - Bench run axi, as O4.
    * - B1
      - At 88 x 89 um a slice left 4,649 um\ :sup:`2` beside its six SRAMs and
        their halos. For 26,000 cells at 54% that is 0.097 um\ :sup:`2` a
-       cell, while ASAP7 blocks average 0.120 to 0.127 um\ :sup:`2` a cell
-       before scan insertion.
+       cell, below the 0.120 to 0.127 um\ :sup:`2` a cell that the review
+       estimated for ASAP7 blocks before scan insertion.
      - serious
      - Slices of about 98 x 98 um in a die of about 424 x 232 um, to be
        resized from the first synthesis (specification, section Floorplan).
      - The floorplan check's utilization figure for the placed slice.
    * - B2
-     - The block draws about 300 mW on about 0.1 mm\ :sup:`2`, or
-       3 W/mm\ :sup:`2`. A top with bumps on a 50 um pitch was quoted at 1.3%
-       drop at 1.6 W/mm\ :sup:`2`, against about 0.2% inside a block, so the
+     - The block was estimated at about 300 mW on about 0.1 mm\ :sup:`2`,
+       or 3 W/mm\ :sup:`2` (the figure that run I1 also used). By the
+       review's estimate a top with bumps on a 50 um pitch drops about 1.3%
+       at 1.6 W/mm\ :sup:`2`, against about 0.2% inside a block, so the
        earlier split left the top short.
      - serious
      - The top gets 1.9% and the slice 0.5% at the workload. Together that is
        2.4%, or 3% at 1.25 times the workload. The top carries a near-solid
        M8 and M9 mesh (specification, section Power and drop).
      - Sign-off's ir check at both levels on the functional workload (runs
-       R3 and T6). On the shift workload sign-off's power check refuses the
-       slice's run, and a vectorless estimate stands in at both levels
-       (``make shift-power-slice shift-power-top``, run O2).
+       R3 and T10, and run T30 on the layout of record). On the shift
+       workload sign-off took the top's run (run T11: 128.2 mW, 1.18%) but
+       refuses the slice's, again in run V1 (the record Release 1.0), and
+       a vectorless estimate stands in for the slice (``make
+       shift-power-slice``, run O4).
    * - B3
      - A VSS bump grid offset by half a pitch from the VDD grid puts
        neighbouring bumps about 35 um apart, under the 50 um pitch.
@@ -155,10 +158,11 @@ interface, and no requirement was eased to close a finding.
      - The bump list generated from the outline (``flow/top/bumps.py``),
        read by sign-off's ir check.
    * - B4
-     - The kit's SRAM Liberty charges 1.345 pJ on every clock edge, which is
-       2.82 mW an SRAM at 1 GHz with leakage and 0.80 mW in shift with a
-       free-running clock. Sign-off can add macro power but not lower it,
-       so the required figures could not be applied.
+     - By the review's reading, the kit's SRAM Liberty charges 1.345 pJ on
+       every clock edge, which comes to 2.82 mW an SRAM at 1 GHz with
+       leakage and 0.80 mW in shift with a free-running clock. Sign-off can
+       add macro power but not lower it, so the required figures could not
+       be applied.
      - serious
      - The SRAM wrapper gates the SRAM clock in every cycle without an access
        and throughout shift. Sign-off reads an SRAM power view derived from
@@ -168,19 +172,20 @@ interface, and no requirement was eased to close a finding.
        sign-off's power report.
    * - B5
      - Every SRAM signal pin is on M4 along the 21.6 um west edge and needs
-       50 ps of hold. Five hold buffers on every input would cost about 2,200
-       buffers a slice.
+       50 ps of hold. Five hold buffers on each of the 438 SRAM inputs would
+       come to about 2,200 buffers a slice.
      - minor
      - The SRAMs stand in two columns of three, R0 and MY, with their pin
        edges facing a central datapath column (specification, section
-       Floorplan). The review's fix also delayed the SRAM clock by about the
-       hold requirement, but a late capture clock adds to input hold: with
+       Floorplan). The plan's first fix also delayed the SRAM clock by about
+       the hold requirement, but a late capture clock adds to input hold: with
        the SRAM clock 40 ps later, 401 of the 438 SRAM inputs had under 10 ps
        of hold before repair. The SRAM clocks are therefore built to arrive
        about 50 ps early at FF (specification, section Clocks and modes),
        and no SRAM input needed a hold buffer.
-     - The routed slice: 91.5 um2 of hold buffers in 3,101 um2 of cells
-       (run R1); both levels together 4.7% of cell area (run O2).
+     - The routed slice: hold buffers 2.95% of cell area (run O1, on the
+       layout of run R1); both levels together 4.25% (run O4, on the layouts
+       of record).
    * - R1
      - ``axi_clk`` rises at 0, 2 and 4 ns. After a capture the internal scan
        enable rises at 1 ns and the group gates shut for four cycles, but the
@@ -218,9 +223,10 @@ interface, and no requirement was eased to close a finding.
    * - C1
      - A south-row prediction wire runs 229 um down and up to 49 um across,
        because the two ports of a column each take half of it over pins that
-       span the whole column: about 278 um, not the 235 um the plan gave. At
-       SS it takes 116 to 127 ps with BUFx12f repeaters, 154 to 165 ps with
-       BUFx8 and 191 to 197 ps with BUFx4, against the top's 200 ps.
+       span the whole column: about 278 um, not the 235 um the plan gave. By
+       the review's estimate it takes 116 to 127 ps at SS with BUFx12f
+       repeaters, 154 to 165 ps with BUFx8 and 191 to 197 ps with BUFx4,
+       against the top's 200 ps.
      - minor
      - The plan states the length and the least repeater size (specification,
        section Interface budgets).
@@ -233,7 +239,7 @@ interface, and no requirement was eased to close a finding.
      - serious
      - The interface states the budgets of the plan's table and where the
        inputs go (interface, section Slice link).
-     - The slice's constraints and its sign-off port entries, run R5.
+     - The slice's constraints and its sign-off port entries, run R8.
    * - C3
      - The chains row assumed a top flop next to every slice chain, while
        slice chains 0 to 127 run straight to the top's ports.
@@ -271,17 +277,18 @@ interface, and no requirement was eased to close a finding.
        gates' enables).
    * - C7
      - A port budget applied to hold as well would check the slice's inputs
-       against arrivals 600 ps late, while the earliest real arrival is about
-       11 ps (north row) or 59 ps (south row) at FF.
+       against arrivals 600 ps late, while the earliest real arrival is, by
+       the review's estimate, about 11 ps (north row) or 59 ps (south row)
+       at FF.
      - minor
      - None needed: the slice's constraints give every input a minimum delay
        of 0, so hold is repaired inside the slice.
-     - Slice sign-off hold at FF, run R5.
+     - Slice sign-off hold at FF, run R8 (+8.2 ps).
    * - D1
      - The plan counted every budget from the registers' mean clock but left
        the slices' clock pins to the tree builder, which balanced them
        against the SRAMs' early clock in the slice view. Slice 3's registers
-       ran about 50 ps ahead of the top's once routed, and
+       ran about 96 ps ahead of the top's mean once routed, and
        ``pred3_valid`` missed setup by 29.2 ps (run T20).
      - serious
      - The plan has a clock latency budget (specification, section Clock

@@ -5,7 +5,7 @@ This page gives everything that can be seen at the ports of ``cwe_top`` and
 of the hardened slice ``cwe_slice``: signals, field positions, registers,
 resets, the scan interface, and the outcome wherever two requests can meet
 on one resource. The arithmetic that produces the results is in the
-specification (:doc:`plan`, section Function).
+:doc:`Antalya-CWE specification <plan>`, section Function.
 
 All field positions below are also constants in ``rtl/cwe_pkg.sv``.
 
@@ -356,8 +356,8 @@ while the slice has no sums waiting is ignored.
 The time outside the slice, counted from the mean clock arrival at the
 slice's registers, is 600 ps for the prediction port (``pred_valid``,
 ``pred_data``, ``pred_ready``) and 500 ps for every other port, for input
-and output and in both modes, with a minimum of 0. The plan's table of
-interface budgets derives these figures. The slice's side of an output is
+and output and in both modes, with a minimum of 0. The specification derives
+these figures (section Interface budgets). The slice's side of an output is
 one register. On the input side ``pred_valid`` also reaches the ingress
 clock gate's enable, and ``rst_n`` and ``scan_en`` reach many registers, so
 those inputs are timed to every register and gate that they reach.
@@ -436,8 +436,10 @@ pass one over both banks into one set of sums and pass two over both. The
 sums and cost of the two quadrants carry the ``id``, ``ctx`` and ``quads``
 of the first. Pass one starts as soon as the first quadrant has loaded and
 waits at the bank boundary for the second, so back-to-back groups of 16
-take about 538 cycles for each slice's two quadrants, and the 292-cycle
-figure applies to single pairs.
+take about 540 cycles for each slice's two quadrants, and the 292-cycle
+figure applies to single pairs. The 540 cycles are an estimate from the
+specification's cycle budget (section Cycle budget) with 256 reads in
+each pass and one weight round trip.
 
 The evaluator pools the sums of a group by ``id``, counting quadrants (two
 for a request with ``two`` set), and evaluates once it has 2^``quads`` of

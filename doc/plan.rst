@@ -11,8 +11,9 @@ the result port. The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C) as two levels: the hardened partition ``cwe_slice``, placed eight
 times, and the top ``cwe_top``.
 
-Ports, registers, resets and ordering are in :doc:`interface`. The review
-of this plan is in :doc:`design_review`.
+Ports, registers, resets and ordering are in the
+:doc:`Antalya-CWE interface <interface>`. The review of this plan is the
+:doc:`Antalya-CWE design review <design_review>`.
 
 Function
 --------
@@ -191,7 +192,7 @@ next pair's pass one, so it is not in the budget.
 only. Cells grow with lanes, so if eight lanes give no more than the planned
 225,000 cells as placed, eight is also the value nearest to it, and the
 read gearbox that fewer lanes would need is not built. The first synthesis
-decides this (``runs/``).
+decides this (the record First synthesis and the lane count).
 
 Top
 ---
@@ -281,10 +282,11 @@ so the early clock costs no setup, and read data leaves the SRAMs earlier.
 The tree of the AXI domain starts at the mux. In functional mode it is
 aligned with the core tree by delay buffers on the mux's ``axi_clk``
 inputs, so shift does not see them. In shift the group clock 0 tap, the mux
-and the AXI gate still put the AXI-domain flops about 100 ps after the core
-registers at SS. The constraints give that clock a name of its own
-(``shift_clk_axi``), the AXI ports count from it, and each top chain that
-holds both domains takes its AXI-domain flops first.
+and the AXI gate still put the AXI-domain flops well after the core
+registers, 166.9 ps at SS and 121.4 ps at FF after the tree in run T22.
+The constraints give that clock a name of its own (``shift_clk_axi``), the
+AXI ports count from it, and each top chain that holds both domains takes
+its AXI-domain flops first.
 
 The internal scan enable therefore has four ``clk`` cycles to settle at
 every scan-enable pin and test enable before the next group clock edge.
@@ -302,42 +304,28 @@ Clock latency
 
 Every port budget counts from the mean clock arrival at the registers, so
 the slices' registers must meet the top's. The top's tree reaches its own
-registers at about 510 ps at SS and 297 ps at FF once routed. Behind its
-clock pin a slice takes 221.5 ps at SS and 134.6 ps at FF to its registers'
-mean (run S5). The tree builder balances a slice's pin against its view's
-insertion delay, whose low end is the SRAMs' early clock, and in run T20
-that left slice 3's registers about 50 ps ahead of the top's at SS
-(midway arrivals). After the tree the flow therefore delays each slice's pin
-with buffers until the pin's arrival plus the slice's own latency lies
-within 8 ps of the top's mean plus 18 ps, at SS on the placement estimate.
+registers at about 500 ps at SS once routed (501 ps in sign-off's reading of
+run T20). Behind its clock pin a slice takes 221.5 ps at SS to its
+registers' mean, as the flow reads it from the slice's final report. The
+tree builder balances a slice's pin against its view's insertion delay,
+whose low end is the SRAMs' early clock. In run T20 that left slice 3's
+registers about 96 ps ahead of the top's mean at SS in sign-off's reading
+(about 50 ps on the flow's midway arrivals of run T18). After the tree the
+flow therefore delays each slice's pin with buffers until the pin's arrival
+plus the slice's own latency lies within 8 ps of the top's mean plus 18 ps,
+at SS on the placement estimate.
 The 18 ps are what the top's tree gained on the slices' pins from that
 estimate to the routed layout in run T18.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - SS
-     - FF
-   * - top registers' mean, routed (run T25, kept by run T26)
-     - 511.3 ps
-     - 297.1 ps
-   * - slice pin to the slice registers' mean (run S5)
-     - 221.5 ps
-     - 134.6 ps
-   * - slice pins, routed (run T25, kept by run T26)
-     - 261 to 322 ps
-     - 152 to 186 ps
-   * - slice registers against the top's mean, routed (run T25, kept by run T26)
-     - -10.4 to +11.9 ps
-     - -0.6 to +11.4 ps
+On the routed clock nets of run T25, which run T26 keeps, the slices'
+registers lie between -10 and +12 ps of the top's mean at SS and within
+12 ps at FF (the record Top closure, third round, section Clock structure).
 
 A slice clocked late takes that time from the links out of the slice and
 gives it to the prediction inputs and the links into it, and it asks the
-same of hold the other way. In run T18 the links out of the slices had
-149 ps of setup to spare at SS, and the inputs into them 19 ps of hold at
-FF, most of it on the prediction data. The hold repair pads the inputs that
-the alignment takes below the margin.
+same of hold the other way. The hold repair pads the inputs that the
+alignment takes below the margin. On the layout of record, setup and hold
+on the links met in sign-off (runs T27 and T28).
 
 Interface budgets
 ~~~~~~~~~~~~~~~~~
@@ -360,7 +348,7 @@ two columns.
      - slice port budget
    * - prediction in (``pred_valid``, ``pred_data``)
      - 400 ps
-     - 200 ps, port buffer and up to 235 um to the south row's pins
+     - 200 ps, port buffer and up to about 278 um to the south row's pins
      - 370 ps, to the ingress registers and clock gate
      - 600 ps
    * - prediction out (``pred_ready``)
@@ -399,22 +387,24 @@ runs from the north edge over the north slice and the spine to the far edge
 of its own slice, 229 um down and up to 49 um across, since the two ports
 of a column each take half of it over pins that span the whole column
 (about 278 um at worst), and it can only be repeated in the spine and the
-edge strips. A port buffer and one repeater of BUFx8 or larger size keep it
-within about 165 ps at SS; with BUFx4 it takes about 195 ps.
-With the ingress logic using 334 ps of its 370 ps (run R3), the top has
-200 ps for that wire, so the flow must not spend it on hold delay cells.
-Run T10 missed it by 75 ps on ``pred7_valid`` with two hold delay cells of
-97 ps in the path, which setup repair had used as buffers. In shift the
-slice captures no prediction input: the scan enable makes every slice
-register take its scan input, and the test enable holds every slice clock
-gate open, so neither the registers nor the gates' enables use these
-inputs in that mode, and the paths carry no timing there.
+edge strips. By the design review's estimate (finding C1), a port buffer and
+one repeater of BUFx8 or larger size keep it within about 165 ps at SS, and
+with BUFx4 it takes about 195 ps. The slice's 370 ps go to the ingress
+logic, so the top has 200 ps for that wire, and the flow must not spend it
+on hold delay cells. In run T10 the south row's prediction inputs missed
+setup (the record Top sign-off), and on ``pred7_valid`` two hold delay
+cells that setup repair had used as buffers took 97 ps of the path's 227 ps
+(as noted with commit 88aa8d2). In shift the slice captures no prediction
+input: the scan enable makes every slice register take its scan input, and
+the test enable holds every slice clock gate open, so neither the registers
+nor the gates' enables use these inputs in that mode, and the paths carry
+no timing there.
 
 Floorplan
 ---------
 
-The first cut follows the data flow. Sizes are derived in ``runs/`` from the
-first synthesis and are updated there.
+The first cut follows the data flow. The first top floorplan below gives
+the sizes as built.
 
 .. list-table::
    :header-rows: 1
@@ -440,10 +430,11 @@ and scan pins on the inner edge that faces the spine. The south row's
 prediction inputs cross the north slice, the spine and their own slice on
 M6 and M7 to reach its outer edge, with repeaters in the spine.
 
-The first top floorplan has a die of 425.5 x 234.4 um (1.82 : 1), slice
-columns at x = 4.3, 110.6, 216.9 and 323.1 um, channels of 8.3 um without
-rows, and a spine of 27.3 um. Thin strips of rows along the north and south
-edges keep the port buffers near their pins.
+The first top floorplan (commit 8cab527, analysed in run I1) has a die of
+425.5 x 234.4 um (1.82 : 1), channels of 8.3 um without rows, and a spine
+of 27.3 um. With 98 um slices, the columns start at x = 4.3, 110.6, 216.9
+and 323.1 um. Thin strips of rows along the north and south edges keep the
+port buffers near their pins.
 
 The north edge carries the eight prediction ports west to east in slice
 order, each port as one group of 262 pins over half of its column: port 2c
@@ -467,8 +458,9 @@ not explain the miss; the detours of the congested routes are the likely
 cause, and the run was not analysed further.
 Regions of 40 um at the two ends of the spine (run T13) missed setup by
 464 ps after the clock tree, against 92 ps for the same flow without
-regions (run T14). In run T10 the placer's stages met both port budgets
-(``recon_out`` at +11.7 ps).
+regions (run T14). With the stages where the placer put them,
+``recon_out`` still missed its 450 ps budget in run T10 (the record Top
+sign-off), and sign-off reads it met on the layout of record (run T27).
 
 .. figure:: cwe_slice_routed.png
    :width: 400

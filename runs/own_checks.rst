@@ -41,13 +41,17 @@ simulation passed with no unknown control output in 103 samples; the shift
 simulation of the routed slice passed on all 16 chains with 109,437 bits
 checked; the layout targets passed (SLVT 12.3% in the slice and 14.9% in
 the top, slice hold buffers 2.95% of cell area, top chains of at most 242,
-outline 1.82 : 1, channels 8.272 um).
+outline 1.82 : 1, channels 8.272 um). The SLVT share counts LVT and SLVT
+cells only, so it reads above the 14.6% of every placed cell in the record
+Top through placement. The shift simulation was rewritten for the top
+before run O2 and counts 112,957 bits on the same slice layout.
 
-Not done: the shift simulation of the top with its eight slices at all four
-starting alignments, and flat timing across both levels. The layout targets
-read the north prediction pins by column: the two slices of a column share
-the edge above it, their bits interleaved over their slice pins, so the
-eight ports run west to east by column and not port by port. The shift
+The shift simulation of the top with its eight slices at all four starting
+alignments and flat timing across both levels came later, with run O2
+below. The layout targets read the north prediction pins by column: the
+two slices of a column share the edge above it, their bits interleaved over
+their slice pins, so the eight ports run west to east by column and not
+port by port. The shift
 simulation takes its expected capture from the same simulation, so it
 cannot catch a wrong scan-enable connection alone.
 

@@ -67,19 +67,31 @@ the RTL comes first and takes about an hour at eight threads, nearly all of
 it the top's layout (about 55 minutes from placement in run T18). A whole
 slice run took 15 min 55 s on eight cores (run R1) and 19 min 38 s on six
 (run R3), so we expect the slice pair to end within 20 to 25 minutes. The
-longest own check on record, the top's shift simulation, took 8.5 minutes
-on four threads (run O3).
+longest own check on record, the top's shift simulation, took 584 s on four
+threads in run O2 and 486 s in run O3.
 
 The top pair sets the rest. Run T20 took 148 minutes on eight cores, most
-of it in the func audit, which ran about 2.5 hours. Neither top
-configuration has been timed beside another run, and the shift
-configuration has had no whole run at the top. With four audits sharing the
+of it in the func audit, which ran about 2.5 hours. Before run V1 below,
+neither top configuration had been timed beside another run, and the shift
+configuration had had no whole run at the top. With four audits sharing the
 cores instead of two, we expect 150 to 180 minutes for the pair, and about
 four hours for the whole target against eight one run at a time. A
 slowdown of the func audit by more than about 1.6 times would reach the
-four hours that the top's patience of 4 allows a session. No sign-off run
-has recorded its memory, so the six cores a run rest on an assumed 3.5 GB a
-job at most.
-The memory of a whole run was sampled once since: run R8 (``cwe_slice`` at
-``-j 4``) peaked at 6.6 GB, summed over its processes every 10 seconds. No
-top run's memory has been measured.
+four hours that the top's patience of 4 allows a session. The six cores a
+run rested on an assumed 3.5 GB a job at most. The memory of run R8
+(``cwe_slice`` at ``-j 4``) was sampled beside it, summed over its
+processes every 10 seconds, and peaked at 6.6 GB (noted with commit
+74e8938, not in the record of run R8).
+
+Run V1
+------
+
+Run V1 is ``make signoff`` in a clean clone of commit 2a999a1 with an empty
+build folder, started at 00:41:52 UTC on 2026-12-26. It rebuilt both levels
+in 34 min 40 s at eight threads. The slice pair then ran side by side at
+``-j 6`` each, with the own checks beside it, in 16 min 25 s. The top's
+shift simulation took 7 min 18 s at three threads. The machine's memory,
+sampled once a minute, peaked at 19.2 GiB with the slice pair and at
+5.8 GiB while the layouts were built. The two top configurations started
+side by side at ``-j 6`` each at 01:32:57. Their times, memory and verdicts
+go into the record Release 1.0.

@@ -3,10 +3,10 @@ Top closure, third round
 
 This round takes the misses of run T20 at their causes, in the order clock
 structure, setup, slew and load, SLVT, and then the own checks. Each layout
-is judged by sign-off's own timing checks
-(``signoff run signoff/cwe_top.toml --only slack,electrical,clocks`` with
-an output folder of its own), not by the flow's figures. Layouts run at
-eight threads.
+is judged by sign-off's own checks, run with ``--only`` and an output folder
+of their own, not by the flow's figures: slack and electrical (runs T23,
+T25, T27 and T28), then clocks and levels (run T29), and equivalence, LVS,
+routing, power and IR drop (run T30). Layouts run at eight threads.
 
 Runs
 ----
@@ -52,20 +52,21 @@ T18 the slice's clock pin came at 189 ps (midway, SS) and its registers
 221 to 226 ps later, against the top's register mean of 465.5 ps, so the
 slice's registers ran about 50 ps ahead. The tree builder had balanced the
 slices' pins against their views' insertion delay, whose low end is the
-SRAMs' early clock (128 ps against the registers' 226 ps at SS).
+SRAMs' early clock, ahead of the registers' 226 ps at SS (run R5, from the
+record of run T20).
 
 Two fixes were weighed. Shortening the top's tree would take a designed
 trunk and leaves built locally, a rework of the tree that the record of
 run T17 shows to be fragile (moving one mux spoiled the tree on the global
 routes). Delaying each slice's pin costs a few buffers, touches nothing
-else, and its cost is known: the links out of the slices had 149 ps of setup
-to spare at SS in run T20, and the inputs into them 19 ps of hold at FF. The
-flow now does the second. After the tree it delays each slice's pin with
-BUFx2 until the pin's midway arrival plus the slice's own register latency
-(221.5 ps at SS, read from the slice's final report) lies within 8 ps of
-the top's mean plus 18 ps. The 18 ps are what the top's tree gained on the
-slices' pins from the placement estimate to the routed layout in run T18.
-The clock latency budget is now in the specification (section Clock
+else, and its cost falls on slack that the links have: setup on the links
+out of the slices and hold on the inputs into them, which the hold repair
+pads. The flow now does the second. After the tree it delays each slice's
+pin with BUFx2 until the pin's midway arrival plus the slice's own register
+latency (221.5 ps at SS, read from the slice's final report) lies within
+8 ps of the top's mean plus 18 ps. The 18 ps are what the top's tree gained
+on the slices' pins from the placement estimate to the routed layout in
+run T18. The clock latency budget is now in the specification (section Clock
 latency).
 
 The tree's slew target was 60 ps, sign-off's limit at TT itself, and run
@@ -84,11 +85,15 @@ repairs.
 figure                                T18 / T20   T22 / T23   T26 / T27
 ====================================  ==========  ==========  ==========
 slice delay buffers                   0           6           11
-slice registers against top, SS       -50 to -19  +11 to +16  -10 to +12
+slice registers to top, SS (flow)     -50 to -19  +11 to +16  -10 to +12
 worst register clock-pin slew, SS     93.8        51.8        69.3
 worst register clock-pin slew, TT     71.9        not read    50.4 (flow)
 func setup at SS (sign-off)           -29.2       met         +14.3
 ====================================  ==========  ==========  ==========
+
+The first column's register figures are the flow's midway arrivals of run
+T18. Sign-off's reading of run T20 put slice 3's registers about 96 ps
+ahead of the top's mean (the record Top closure, second round).
 
 Setup
 -----
@@ -105,7 +110,7 @@ lost setup, in runs T22 and T25), and its setup rounds found the rest:
 sign-off reads every setup check met in runs T23, T27 and T28. The worst
 setup path of run T27 is ``best_4[9]`` to ``weight_5[1]`` at +14.3 ps.
 
-The AXI domain's lateness in shift (finding 6) was measured on run T22's
+The AXI domain's lateness in shift was measured on run T22's
 database after the tree: the AXI-domain registers come 166.9 ps after the
 core registers at SS and 121.4 ps at FF in shift, most of it in the clock
 mux (100.8 ps in shift against 24.4 ps in func at FF). With the hold cells
@@ -163,17 +168,18 @@ gone after global placement, whose timing-driven repair had taken it out.
 SLVT
 ----
 
-SLVT rose from 10.9% at placement to 19.6% after the tree's repair and
-32.3% on the global routes in run T18, where setup repair on the global
-routes' pessimistic clock (530 ps against 465 ps routed) and hold repair,
-which sized cells up to keep setup, added it. Hold and limit repairs now
+SLVT rose from 10.9% at placement to 19.6% after the tree's repair and to
+32.3% in the routed layout of run T18. Setup repair on the global routes'
+pessimistic clock (530 ps against 465 ps routed) and hold repair, which
+sized cells up to keep setup, added it. Hold and limit repairs now
 take LVT alone, and a scripted stage on the routed database gives SLVT
 back: cells go to LVT of the same footprint in batches, those with the
 most slack on their own pins and on the nets that feed them first, and a
 batch that costs setup is taken back. Only the master changes, so no wire
-moves. Trial on run T18's routed database: 8,000 cells in 16 s with setup
-unchanged. In run T22 it gave back 9,500 cells, and the SLVT share fell
-from 29.6% on the global routes to 12.5%.
+moves. A trial on run T18's routed database, not a run of the table, gave
+back 8,000 cells in 16 s with setup unchanged. In run T22 it gave back
+9,500 cells, and the SLVT share fell from 29.6% on the global routes to
+12.5%.
 
 ECO on the routed database
 --------------------------
@@ -189,10 +195,10 @@ read, with sign-off's slacks (-6.29, -3.78, -1.80, -1.06, -0.51 ps), and 17
 more under 3 ps. A BUFx2 goes before each hold endpoint, a BUFx4 on each
 slew pin's net and a BUFx6f on ``pred1_valid``, placed around the cells
 already there, which stay fixed, and routed incrementally: 25 cells, 49
-nets, no routing violation. A first trial that ran the repairs themselves
-in that session (both corners loaded) read the budgets from another
-reference, put in 5,863 cells and took setup to -164 ps in its own reading;
-it was stopped.
+nets, no routing violation. A first trial on run T25's routed database,
+not a run of the table, ran the repairs themselves in that session (both
+corners loaded). It read the budgets from another reference, put in 5,863
+cells and took setup to -164 ps in its own reading, and was stopped.
 
 Run T27 on the result::
 
@@ -230,14 +236,15 @@ against 1.9%). The target checks pass on SLVT (12.5% of 58,396 cells), hold
 buffers (5.98% top, 4.25% both levels), chains, outline and channels, and
 fail on one item: the runs of ``pred1``, ``pred3``, ``pred5`` and
 ``pred7`` end up to 3.1 um east of their slice (column 0 spans 19.4 to
-105.4 um over slices at 4.3 to 102.3 um). The slice re-laid in run S5 placed
-its prediction pins elsewhere (``pred_valid`` at x = 61.6 um against 31.9
-um in run S4), since the pin placer follows the placement, and the top's
-port runs follow the slices' pin spans. The north order itself passes.
+105.4 um over slices at 4.3 to 102.3 um). The slice re-laid in run S5 moved
+its prediction pins east (``pred_valid`` at x = 61.6 um), since the pin
+placer follows the placement, and the top's port runs follow the slices'
+pin spans. The north order itself passes.
 
 Flat timing now counts the port budgets from the top's own registers and
-leaves out the D checks of the slices' scan flops in shift (both checked on
-run T18 first: shift setup -35.9 to +80.2 ps, the recon_in hold misses gone).
+leaves out the D checks of the slices' scan flops in shift. Both were tried
+first on run T18's layout, outside the run table: shift setup went from
+-35.9 to +80.2 ps and the recon_in hold misses were gone (commit a4f2c85).
 On run T26 it passes hold in both modes at both corners and shift setup,
 and fails func setup at SS by 27.2 ps on 18 paths to ``recon_out``. Their
 data arrive as sign-off reads them (1,049.5 against 1,050.1 ps), but the
@@ -247,25 +254,54 @@ reconvergence credit, against sign-off's ``active[408]`` at 546.8 ps, where
 sign-off reads +16.7 ps). With the open extractor's parasitics in place of
 the router's the flat session read the same miss (-26.7 ps), so the cause
 is the reference register's choice in the flat session, not the
-parasitics. This was not fixed.
+parasitics.
+
+Commit 0347ac9 takes each port budget's reference register from a session
+that picks it as sign-off does (openroad, the slices by their views, the
+open extractor's parasitics). Its picks equal sign-off's own in all ten
+mode, corner and clock cases of run V1. Run O5 is flat timing at that
+commit on run V1's layouts, which are run T26's:
+
+==============================  ==========================  ==========================
+figure (flat timing)            O4                          O5
+==============================  ==========================  ==========================
+func setup, SS                  -27.2 ps, 18 ``recon_out``  -29.7 ps, 18 ``recon_out``
+func hold, SS / FF              pass                        +2.7 / +0.5 ps
+shift setup, SS                 pass                        +59.8 ps
+shift hold, FF                  pass                        -0.6 ps, ``recon_in[398]``
+==============================  ==========================  ==========================
+
+The remaining gap on ``recon_out`` lies in the two timers, which count an
+output budget from different arrivals at the same reference pin. The
+router's timer in the flat session takes the reference's early arrival
+(471.9 ps at SS for ``active[408]``) with 27.9 ps of reconvergence credit,
+and sign-off's timer its late arrival (546.8 ps) with none. On the new
+shift hold path sign-off reads +15.1 ps.
 
 Not done in this round
 ----------------------
 
 - Run T29 (clocks and levels on run T26) was stopped after 110 minutes,
   its func audit about half way (48,945 lines against 83,558 in run T20)
-  and the shift audit not begun, so sign-off has not judged the clock-pin
-  slew, port skew or levels of run T26. The pending rows of clocks and
-  levels stay. The flow's own TT session reads the register clock-pin slew
-  at 50.4 ps at worst on run T25's clock nets, which run T26 keeps.
+  and the shift audit not begun, so sign-off had not judged the clock-pin
+  slew, port skew or levels of run T26 in this round. The flow's own TT
+  session reads the register clock-pin slew at 50.4 ps at worst on run
+  T25's clock nets, which run T26 keeps. Run V1 then started both top
+  configurations whole on the release layouts, which are run T26's layout
+  bit for bit. Their verdicts go into the record Release 1.0, and the
+  pending rows of clocks and levels stay until then.
 - The AXI domain's lateness in shift was measured and classified, not
   removed; with setup met no RTL change was made.
 - The slice's pins are not fixed in place, so a re-laid slice moves the
   top's north port runs (the target check above).
-- The flat session's choice of budget reference register differs from
-  sign-off's on ``recon_out``.
-- ``make signoff`` with its side-by-side runs has been run only with
-  stand-ins (``runs/signoff_runtime.rst``).
+- Flat timing still fails func setup on ``recon_out`` (run O5), which
+  sign-off reads met, since the two timers count the output budget from
+  different arrivals at the same reference register. Its new shift hold
+  miss on ``recon_in[398]`` (-0.6 ps at FF) is a path that sign-off reads
+  at +15.1 ps.
+- ``make signoff`` with its side-by-side runs was first run whole in run V1
+  (the records Sign-off run time of the top, section Run V1, and
+  Release 1.0).
 - The SLVT recovery took a batch back, in run T22, when it added over 1 ps
   to the failing total since the batch before; from run T25 on it allows
   5 ps over the whole recovery. Run T25 had no failing setup endpoint in the
