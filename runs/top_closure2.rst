@@ -92,7 +92,9 @@ Recon regions. Both region placements made things worse than the placer
 alone. T12's regions in the proportion of the budgets tripled the routing
 overflow, and T13's regions at the ends of the spine missed by 464 ps after
 the tree where the same flow without them (T14) missed by 92 ps. The stages
-stay with the placer, which met both recon budgets in run T10.
+stay with the placer. In run T10 the recon stages met their budgets after
+the tree's repair (+10.0 and +11.7 ps, the record Top through routing), and
+``recon_out`` then missed at sign-off (the record Top sign-off).
 
 Shift timing of the prediction inputs. With the slices' functional inputs
 cut in shift, the shift setup miss of run T10 (-78.7 ps on slices 2 and 3)
