@@ -21,6 +21,24 @@ reset          minimum length        clears
 ``axi_rst_n``  8 ``axi_clk`` cycles  AXI4-Lite port, shadow set, pending commit
 =============  ====================  ==========================================
 
+Both clock trees are inside the block. The insertion delay from a clock
+port to the mean of the registers it reaches, which is also where every
+port budget below counts from, is:
+
+=========================  =========  =========  =========
+clock, from the port       SS         TT         FF
+=========================  =========  =========  =========
+``clk`` to the top         509.7 ps   373.6 ps   298.6 ps
+``axi_clk`` to the top     493.0 ps   368.2 ps   297.0 ps
+``clk`` pin of a slice     220.0 ps   165.3 ps   134.1 ps
+=========================  =========  =========  =========
+
+These are sign-off's readings of the release layouts (run V1, the record
+Release 1.0). Inside the top each slice's clock pin is delayed so that the
+slice's registers meet the top's mean (the specification, section Clock
+latency). In shift the AXI-domain registers come later, 565.9 ps at SS and
+361.9 ps at FF (see Scan).
+
 Both resets are synchronous and active low, and either can be asserted
 alone. Each acts at the ports two cycles of its own clock after it is first
 sampled low and ends two cycles after it is first sampled high. ``rst_n``
@@ -83,7 +101,8 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels from the finished
 layouts into ``build/handoff/cwe_slice`` and ``build/handoff/cwe_top``,
-with ``MANIFEST.rst`` and ``SHA256SUMS`` beside them. The manifest names
+with ``MANIFEST.rst`` and ``SHA256SUMS`` beside them. The release's set
+(36 files) was written from run V1 at commit 2a999a1. The manifest names
 every file with its source, size and checksum, the run (``HANDOFF_RUN``,
 ``unnamed`` when not set) and the commit, and marks the files whose
 figures rest on the SRAM's typical view.
@@ -182,9 +201,11 @@ their loaded values, which unload as loaded.
 
 The chains of the top that hold both clock domains start with their
 AXI-domain flops and end on a core flop. In shift the AXI-domain flops are
-clocked 114 ps (FF) to 152 ps (SS) after the core registers, behind the
-clock mux and their own gate (run T18), and this order keeps every link
-from a flop to a later clock. No chain passes from one group to another.
+clocked after the core registers, behind the clock mux and their own gate:
+their mean comes 56.2 ps (SS), 60.4 ps (TT) and 63.3 ps (FF) after the
+mean of group clock 0's registers (sign-off, run V1), and this order keeps
+every link from a flop to a later clock. No chain passes from one group to
+another.
 
 Power
 -----
@@ -195,8 +216,20 @@ workload, which is 2.4% at the workload, split as 1.9% for the top and
 back and half of the ``recon`` bits toggling every cycle, and the shift
 workload has every chain shifting random fill. The figures assume bumps on
 one 50 um grid over the whole outline, VDD and VSS in a checkerboard.
-The measured drops of both levels and workloads, and their sum against the
-3%, are in ``runs/ir_drop.rst``.
+The release layouts measure as follows (run V1; sign-off's figures except
+the slice's shift drop, which is the project's vectorless estimate because
+sign-off refuses that workload):
+
+==================  ==========  ==========  ==========  ==========
+workload            slice VDD   slice VSS   top VDD     top VSS
+==================  ==========  ==========  ==========  ==========
+functional          0.457%      0.376%      0.90%       1.06%
+shift               0.267%      0.276%      0.99%       1.03%
+==================  ==========  ==========  ==========  ==========
+
+The worst sum at 1.25 times is (0.376 + 1.06) x 1.25 = 1.80% on VSS in
+functional mode, against 3%. The record Static IR drop, both workloads and both levels, gives the earlier
+layouts' figures and the bump pattern.
 
 Each SRAM is counted at 1.1 pJ an access (1.1 mW at one access a cycle)
 and 0.05 mW idle, with its clock gated off in every cycle without an access
@@ -206,17 +239,23 @@ typical timing and power view.
 Open items that affect integration
 ----------------------------------
 
-The design is not signed off, and these misses of the top bear on the
-chip (each with its figure in ``signoff/pending``):
+Release 1.0 is not signed off, and these items bear on the chip (each with
+its figure in ``signoff/pending``):
 
-- Sign-off's setup, hold, slew and load checks pass on the top's layout
-  of record (run T26: setup +14.3 ps at SS, hold +3.9 ps at FF), but its
-  clocks and levels checks and the whole runs of both top configurations
-  have not judged it; the port budgets above are not eased.
-- The slice's link outputs are driven for a 30 fF load, and the slice's
-  pins move when the slice is laid out again, which moves the top's north
-  port runs with them (up to 3.1 um past a slice's edge in run T26).
-- The top's drop in shift is the project's vectorless estimate (1.014% on
-  VDD against 1.9%, run O4).
+- One port register of ``clk`` in the top, the reset pipe's stage for
+  slice 7, is clocked 50.4 ps after the mean at SS against a limit of 50 ps
+  (49.5 ps at TT, 47.2 ps at FF). Setup and hold on every port path meet
+  in sign-off at every corner, and the port budgets above are not eased.
+- The slice's shift power and drop are the project's vectorless estimate,
+  because sign-off refuses that workload; the top's shift drop is
+  sign-off's.
+- The slice's pins are placed with its placement, so the top's north port
+  runs of ``pred1``, ``pred3``, ``pred5`` and ``pred7`` end up to 3.1 um
+  past their slice's east edge. The next layout change fixes the slice's
+  prediction pins and moves those top pins; the port order stays.
+- Flat timing reads ``recon_out`` 29.7 ps short of its 450 ps budget where
+  sign-off reads +16.7 ps, because the two timers count the budget from
+  different arrivals at the same reference register. A neighbour that
+  takes the whole 450 ps relies on sign-off's reading.
 - The AXI-domain flops capture in a scan test only when ``axi_clk`` rises
   at the single open capture edge (section Scan).

@@ -320,6 +320,10 @@ estimate to the routed layout in run T18.
 On the routed clock nets of run T25, which run T26 keeps, the slices'
 registers lie between -10 and +12 ps of the top's mean at SS and within
 12 ps at FF (the record Top closure, third round, section Clock structure).
+On the release layouts, which are run T26's, sign-off puts the mean of the
+top's ``clk`` registers at 509.7 ps (SS), 373.6 ps (TT) and 298.6 ps (FF)
+from the port, and a slice's registers at 220.0, 165.3 and 134.1 ps from
+its clock pin (run V1, the record Release 1.0).
 
 A slice clocked late takes that time from the links out of the slice and
 gives it to the prediction inputs and the links into it, and it asks the

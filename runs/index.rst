@@ -698,3 +698,27 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`top_closure3`
+   * - V1
+     - 2a999a1
+     - both
+     - ``make signoff`` from a clean checkout: both levels rebuilt, bit for bit the layouts of S5 and T26; cwe_slice SIGNOFF PASS, cwe_slice-shift SIGNOFF OPEN ('tool:' rows), cwe_top and cwe_top-shift SIGNOFF FAIL (record; open: clocks, levels); own checks as in O4
+     - +14.3 (top, sign-off); +45.2 (slice)
+     - 0
+     - +3.9 (FF, func); +4.5 (FF, shift); +8.2 (slice, FF)
+     - n/a
+     - 0
+     - 58,396
+     - 8,938
+     - :doc:`release_1_0`
+   * - O5
+     - 0347ac9 (layouts of V1)
+     - both
+     - flat timing with sign-off's own reference registers: func setup misses on recon_out, shift hold misses on recon_in[398]
+     - -29.7 (flat)
+     - -244.2 (flat)
+     - -0.6 (FF, shift, flat)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release_1_0`

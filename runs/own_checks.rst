@@ -35,6 +35,12 @@ Each of the project's own checks was seen to fail on a damaged input:
    * - layout targets
      - two slices moved 6 um east, 100 flops moved into chain 0
      - longest chain 307 and a channel of 14.3 um, exit 1
+   * - flat timing's budget references (commit 0347ac9)
+     - the reference list names ``active[9999]``, or lacks ``axi_clk``, or
+       the reference session runs in the router's shell
+     - ``reference pin ... is not in the design``, ``names no reference
+       register for axi_clk``, ``took the branch for shells without
+       OpenSTA's inner commands``; each fails the check
 
 On the design (run O1, on the layouts of runs R1 and P2): the four-state reset
 simulation passed with no unknown control output in 103 samples; the shift
