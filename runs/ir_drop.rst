@@ -13,8 +13,8 @@ which the top has 1.9% and the slice 0.5% at the workload.
 Figures
 -------
 
-The figures are those of the layouts of record, the slice of run S5 and the
-top of run T26, except the slice's functional drop.
+The figures are those of the release layouts (run V1), which are the
+layouts of record: the slice of run S5 and the top of run T26.
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +26,9 @@ top of run T26, except the slice's functional drop.
      - source
    * - slice
      - func
-     - 0.428%, 3.0 mV at clkbuf_0__03716_ (20.4, 68.3 um)
-     - 0.362%, 2.5 mV at clkbuf_0__03716_ (20.4, 68.0 um)
-     - sign-off, run R5 (commit 003c47b), busy window, 12.34 mW (as
-       recorded with commit e22cb41); the slice of record passed the same
-       check in run R8 at 12.41 mW, with no drop figure on record
+     - 0.457%, 3.2 mV at clkbuf_0__03714_ (77.5, 41.9 um)
+     - 0.376%, 2.6 mV at clkbuf_0__03713_ (77.5, 67.5 um)
+     - sign-off, run V1, busy window, 12.41 mW
    * - slice
      - shift
      - 0.267%
@@ -39,21 +37,24 @@ top of run T26, except the slice's functional drop.
        sign-off refuses the workload (runs R7, R9 and V1)
    * - top
      - func
-     - 0.90%
-     - 1.06%
-     - sign-off, run T30, busy window
+     - 0.90%, 6.3 mV at max_length27749 (416.6, 1.9 um)
+     - 1.06%, 7.5 mV at rebuffer11087 (419.4, 2.2 um)
+     - sign-off, runs T30 and V1, busy window, 26.58 mW in the top
    * - top
      - shift
-     - 1.014%
-     - 0.944%
-     - vectorless estimate, runs O4 and V1, 103.9 mW with the slices at
-       their own estimate
+     - 0.99%, 6.9 mV at max_length26268 (168.5, 232.5 um)
+     - 1.03%, 7.2 mV at rebuffer5901 (284.2, 231.1 um)
+     - sign-off, run V1, shift window, 32.28 mW in the top; the
+       vectorless estimate reads 1.014% and 0.944% with 103.9 mW, the
+       slices at their own estimate (runs O4 and V1)
 
-Sign-off judged the top's shift workload once, in run T11 on the earlier
-layout of run T9: 128.2 mW with the slices counted at their functional
-figure, and a drop of 1.18% (the record Top sign-off). Run V1 runs the top's
-shift configuration whole on the layout of record, and its figures go into
-the record Release 1.0.
+Sign-off judged the top's shift workload first in run T11 on the earlier
+layout of run T9 (128.2 mW with the slices counted at their functional
+figure, 1.18%, the record Top sign-off), and again in run V1 on the layout
+of record. Its 32.28 mW are the top's own cells, since the run counts no
+power for the slices (0.0 mW of macro power in its report), while the
+vectorless estimate adds each slice's own 10.4 mW; the two drops differ by
+less than 0.1 point of VDD on either rail.
 
 In shift the slices' pins see part of the top's drop, so the worst slice
 cell sees the sum of that and its own drop.
@@ -73,11 +74,11 @@ with the drop scaling with the current:
      - limit
    * - func
      - VDD
-     - (0.428 + 0.90) x 1.25 = 1.66%
+     - (0.457 + 0.90) x 1.25 = 1.70%
      - 3%
    * - func
      - VSS
-     - (0.362 + 1.06) x 1.25 = 1.78%
+     - (0.376 + 1.06) x 1.25 = 1.80%
      - 3%
    * - shift
      - VDD
@@ -85,10 +86,11 @@ with the drop scaling with the current:
      - 3%
    * - shift
      - VSS
-     - (0.276 + 0.944) x 1.25 = 1.53%
+     - (0.276 + 1.03) x 1.25 = 1.63%
      - 3%
 
 The SRAM figures rest on its typical-only view (1.1 pJ an access, 0.05 mW
-idle) and are estimates. The shift sums come from the project's vectorless
-estimate at both levels, since sign-off refuses the slice's shift workload
-and read the top's only on run T9's layout (run T11).
+idle) and are estimates. The shift sums take the larger of the two top
+figures, the vectorless estimate on VDD (1.014%) and sign-off's on VSS
+(1.03%), and the slice's vectorless estimate, since sign-off refuses the
+slice's shift workload.
