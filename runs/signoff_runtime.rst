@@ -93,5 +93,8 @@ in 34 min 40 s at eight threads. The slice pair then ran side by side at
 shift simulation took 7 min 18 s at three threads. The machine's memory,
 sampled once a minute, peaked at 19.2 GiB with the slice pair and at
 5.8 GiB while the layouts were built. The two top configurations started
-side by side at ``-j 6`` each at 01:32:57. Their times, memory and verdicts
-go into the record Release 1.0.
+side by side at ``-j 6`` each at 01:32:57 and ended after 132 and 134
+minutes, with a peak of 30.4 GiB five minutes in and about 22 GiB through
+their port audits. The four audits, one core each, ran at about 0.8 to
+1.3 s a port, and the whole target took 3 h 5 min against the estimate of
+about four hours. The verdicts are in the record Release 1.0.

@@ -286,10 +286,11 @@ Not done in this round
   and the shift audit not begun, so sign-off had not judged the clock-pin
   slew, port skew or levels of run T26 in this round. The flow's own TT
   session reads the register clock-pin slew at 50.4 ps at worst on run
-  T25's clock nets, which run T26 keeps. Run V1 then started both top
+  T25's clock nets, which run T26 keeps. Run V1 then ran both top
   configurations whole on the release layouts, which are run T26's layout
-  bit for bit. Their verdicts go into the record Release 1.0, and the
-  pending rows of clocks and levels stay until then.
+  bit for bit: the TT clock-pin slew passes there (50.1 ps), one port
+  register misses its skew limit at SS by 0.4 ps, and levels stays open
+  behind the slice's shift rows (the record Release 1.0).
 - The AXI domain's lateness in shift was measured and classified, not
   removed; with setup met no RTL change was made.
 - The slice's pins are not fixed in place, so a re-laid slice moves the
