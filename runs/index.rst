@@ -722,3 +722,27 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`release_1_0`
+   * - V3
+     - 2a999a1 (layouts of V1)
+     - slice
+     - ``signoff run --release`` on cwe_slice: SIGNOFF PASS under the release bars
+     - +45.2 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - n/a
+     - 0
+     - 20,380
+     - 3,153
+     - :doc:`release_1_0`
+   * - C7
+     - 6a0483f
+     - both
+     - CI in a fresh clone, passed, 18 min 9 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release_1_0`
