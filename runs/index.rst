@@ -746,3 +746,15 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`release_1_0`
+   * - V2
+     - 2a999a1 (layouts of V1)
+     - top
+     - cwe_top and cwe_top-shift whole again with ``--record``: both SIGNOFF OPEN (clocks, levels), figures recorded
+     - +14.3 (sign-off)
+     - 0
+     - +3.9 (FF, func); +4.5 (FF, shift)
+     - n/a
+     - 0
+     - 58,396
+     - 8,938
+     - :doc:`release_1_0`
