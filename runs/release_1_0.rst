@@ -277,7 +277,8 @@ checkout and build, into a folder of its own, after the top pair (03:54 to
 
 Run V2 is the fix of the record miss: ``signoff run signoff/cwe_top.toml -j 6
 --record`` and the same for ``cwe_top-shift``, side by side on the same
-checkout and build from 03:53 UTC, each into a folder of its own. They
+checkout and build from 03:53 UTC, each into a folder of its own, with run
+V3, CI run C7 and a one-thread analysis of the port skew beside them. They
 ended at 06:06 and 06:05 and wrote the top's figures of this layout
 into ``runs/signoff.csv``, which is committed with this record, so that the
 next whole run of either configuration compares against them. A run with
