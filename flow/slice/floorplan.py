@@ -13,6 +13,15 @@ ROW_HEIGHT = 0.27
 # first step that is on both that grid and the rows.
 MACRO_Y_STEP = 2.16
 SCAN_TWINS = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
+# Prediction pins: vertical M5 on its track grid, the size the pin placer gives, with
+# three free tracks between neighbours and at least 20 um from either corner
+PIN_LAYER = "M5"
+PIN_PITCH = 0.048
+PIN_OFFSET = 0.012
+PIN_TRACKS = 4
+PIN_WIDTH = 0.024
+PIN_LENGTH = 0.084
+PIN_INSET = 20.0
 
 
 def fail(message):
@@ -154,15 +163,32 @@ def main():
         "    }",
         "}",
         "",
-        "# prediction pins on the outer edge, all others on the inner edge",
+        "# Prediction pins at fixed places on the outer edge, so that the abstract and the",
+        "# top's port runs stay put from one layout to the next: data in bit order west to east,",
+        "# valid and ready in the middle, every fourth track, centred. All others on the inner edge.",
         "proc slice_pins {} {",
         f"    set outer [lmap port [get_ports {{{args.outer_ports}}}] {{get_full_name $port}}]",
+        "    set data [lsort -dictionary [lsearch -all -inline -glob $outer {*data*}]]",
+        "    set control [lsort [lsearch -all -inline -not -glob $outer {*data*}]]",
+        "    set middle [expr {[llength $data] / 2}]",
+        "    set order [concat [lrange $data 0 [expr {$middle - 1}]] $control [lrange $data $middle end]]",
+        f"    set step [expr {{{PIN_TRACKS} * {PIN_PITCH}}}]",
+        f"    set first [expr {{{PIN_OFFSET} + round(({die[2]:.3f} - ([llength $order] - 1) * $step) / 2.0 / {PIN_PITCH}) * {PIN_PITCH}}}]",
+        f"    if {{$first < {PIN_INSET}}} {{",
+        "        error \"[llength $order] prediction pins do not fit the outer edge\"",
+        "    }",
+        "    foreach name $order index [lsearch -all $order *] {",
+        "        set x [format %.3f [expr {$first + $index * $step}]]",
+        f"        place_pin -pin_name $name -layer {PIN_LAYER} -location [list $x {die[3] - PIN_LENGTH / 2:.3f}] \\",
+        f"            -pin_size {{{PIN_WIDTH} {PIN_LENGTH}}}",
+        "    }",
+        "    puts \"Prediction pins: [llength $order] on the outer edge from [format %.3f $first] to $x um\"",
+        "",
         "    set inner {}",
         "    foreach port [concat [all_inputs] [all_outputs]] {",
         "        set name [get_full_name $port]",
         "        if {$name ni $outer} { lappend inner $name }",
         "    }",
-        "    set_io_pin_constraint -pin_names $outer -region top:*",
         "    set_io_pin_constraint -pin_names $inner -region bottom:*",
         "}",
         "",
