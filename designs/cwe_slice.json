@@ -27,21 +27,10 @@
     "sync": true
   },
   "bench": {
-    "top": "cwe_tb",
+    "top": "cwe_slice_tb",
     "files": [
-      "rtl/cwe_clock_mux.sv",
-      "rtl/cwe_test_clocks.sv",
-      "rtl/cwe_reset_pipe.sv",
-      "rtl/cwe_recon_pipe.sv",
-      "rtl/cwe_group_pool.sv",
-      "rtl/cwe_evaluator.sv",
-      "rtl/cwe_result_merge.sv",
-      "rtl/cwe_axi_regs.sv",
-      "rtl/cwe_top.sv",
-      "tb/cwe_tb_if.sv",
-      "tb/cwe_tb_ref.sv",
-      "tb/cwe_tb_env.sv",
-      "tb/cwe_tb.sv"
+      "tb/slice/cwe_slice_ref.sv",
+      "tb/slice/cwe_slice_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -49,20 +38,15 @@
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
       "+test=shift",
-      "+test=groups",
-      "+test=order",
-      "+test=backpressure",
-      "+test=axi",
+      "+test=cases",
       "+test=weights",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_both +verilator+rand+reset+2",
-      "+test=scan_seq",
-      "+test=commit"
+      "+test=groups",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=reset_random +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,6 +4,6 @@ name = "cwe_slice-shift"
 # shift: every chain shifting random fill, every SRAM idle
 [power]
 mode = "shift"
-workload = "test=shift"
+workload = "test=shift +period_ns=4"
 from_ns = "shift_from_ns"
 to_ns = "shift_to_ns"
