@@ -60,14 +60,19 @@ foreach port [all_inputs -no_clocks] {
   incr ports
 }
 
-# hold: a buffer of about 10 ps at FF before the endpoint for every 10 ps missing
-set holds 0
+# hold: a buffer of about 10 ps at FF before the endpoint for every 10 ps under its margin, as
+# many as the mode that misses most asks for
+set misses {}
 set slews {}
 foreach line [split [string trim [exec cat $::env(ECO_HOLD_LIST) $::env(ECO_SLEW_LIST)]] \n] {
-  lassign $line kind name slack
+  lassign $line kind name slack margin
   if {$kind eq "slew"} { dict set slews $name 1; continue }
+  set count [expr {int(ceil(($margin - $slack) / 10.0))}]
+  if {![dict exists $misses $name] || [dict get $misses $name] < $count} { dict set misses $name $count }
+}
+set holds 0
+dict for {name count} $misses {
   set pin [eco_pin $name]
-  set count [expr {int(ceil(($::env(TOP_ECO_HOLD_MARGIN) - $slack) / 10.0))}]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $::env(TOP_ECO_HOLD_BUFFER) -load_pins $pin -location [eco_location $pin] \
       -buffer_name eco_hold -net_name eco_hold_net
@@ -75,7 +80,22 @@ foreach line [split [string trim [exec cat $::env(ECO_HOLD_LIST) $::env(ECO_SLEW
   incr holds $count
 }
 
-# slew: a far load gets a buffer halfway along its net, a driver one beside it for all its loads
+# A point over a slice, which has no rows, or the nearest free site to it can lie far off.
+proc eco_over_block {location} {
+  lassign $location x y
+  set x [ord::microns_to_dbu $x]
+  set y [ord::microns_to_dbu $y]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
+# slew: a far load gets a buffer halfway along its net, a driver one beside it for all its loads.
+# Where halfway lies over a slice, the load's buffer goes beside the driver: left to the legalizer,
+# two such buffers landed beside their loads 105 um away, and their own inputs broke the limit.
 foreach name [dict keys $slews] {
   set pin [eco_pin $name]
   set net [get_nets -of_objects $pin]
@@ -83,6 +103,7 @@ foreach name [dict keys $slews] {
   if {[get_property $pin direction] eq "input"} {
     set loads [list $pin]
     set location [eco_location [list $pin $driver]]
+    if {[eco_over_block $location]} { set location [eco_location [list $driver]] }
   } else {
     set loads [get_pins -of_objects $net -filter "direction == input"]
     set location [eco_location [list $driver]]
