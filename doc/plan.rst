@@ -445,6 +445,13 @@ order, each port as one group of 262 pins over half of its column: port 2c
 over the west half of column c and port 2c + 1 over the east half. A port
 keeps the order of the pins that it reaches, so its wires fan in without
 crossing.
+The slice's own prediction pins stand at fixed places on its outer edge,
+so that its abstract, and with it the top's port runs, stays put from one
+slice layout to the next. ``pred_data`` runs in bit order from west to
+east on every fourth M5 track, with ``pred_valid`` and ``pred_ready``
+between bits 129 and 130, from 23.95 to 74.06 um of the slice's 98 um
+(run S6). Mapped onto half a column, the ports then end inside their
+slice's edges.
 
 The recon bus has two register stages and three legs: from the west edge to
 the first stage, between the stages, and from the second stage to the east

@@ -758,3 +758,87 @@ change needs a reason from a report, a review or a failing test.
      - 58,396
      - 8,938
      - :doc:`release_1_0`
+   * - S6
+     - fcb96ff
+     - slice
+     - routed; whole sign-off of cwe_slice (top's bench) SIGNOFF PASS
+     - +40.6 (sign-off)
+     - 0
+     - +5.9 (FF)
+     - n/a
+     - 0
+     - 20,142
+     - 3,126
+     - :doc:`top_closure4`
+   * - P1-P3
+     - 9c16873 (trial, slice of V1)
+     - slice
+     - sign-off power and ir on the slice's own bench: refused from an extra bench and at 1 ns; PASS with +period_ns=4 (5.25 mW)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure4`
+   * - S7
+     - 9c16873 (layout of S6)
+     - slice
+     - cwe_slice and cwe_slice-shift whole with the slice bench and --record: both SIGNOFF PASS
+     - +40.6 (sign-off)
+     - 0
+     - +5.9 (FF)
+     - n/a
+     - 0
+     - 20,142
+     - 3,126
+     - :doc:`top_closure4`
+   * - T31
+     - fcb96ff and a trial
+     - top
+     - spans ending at the slice edges; stopped at global route
+     - -268 (global route)
+     - n/a
+     - -250
+     - 60,470
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure4`
+   * - E1
+     - fcb96ff (four threads)
+     - top
+     - spans of release 1.0 with the fixed slice pins, to global route; database equal to T32's
+     - -187.1 (global route)
+     - -32,568
+     - -3.5
+     - 43,384
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure4`
+   * - T32
+     - 9f3756e
+     - top
+     - routed with the ECO (101 cells), GDS; layout of record; flow's final report -4.5 ps on pred1_valid into u_slice1
+     - -4.5 (flow)
+     - -4.5
+     - +4.2 (FF, func), +0.2 (FF, shift), flow
+     - 0
+     - 0
+     - 58,282
+     - 9,297
+     - :doc:`top_closure4`
+   * - T33
+     - fcb96ff and a trial
+     - top
+     - T32 with the tree's rule off in the edge strips; stopped after global route for time
+     - -103 (global route)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure4`
