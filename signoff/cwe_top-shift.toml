@@ -7,3 +7,11 @@ mode = "shift"
 workload = "test=shift"
 from_ns = "shift_from_ns"
 to_ns = "shift_to_ns"
+
+# the slice counts with the power of its own shift run
+[[macro]]
+name = "cwe_slice"
+lef = "build/slice/views/cwe_slice.lef"
+gds = "build/slice/results/asap7/cwe_slice/base/6_final.gds"
+lib = { slow = "build/slice/views/cwe_slice_slow.lib", typical = "build/slice/views/cwe_slice_typ.lib", fast = "build/slice/views/cwe_slice_fast.lib" }
+report = "build/signoff/cwe_slice-shift/report.json"

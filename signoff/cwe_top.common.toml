@@ -34,12 +34,6 @@ name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib", typical = "build/views/fakeram7_128x64_power.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
 
-[[macro]]
-name = "cwe_slice"
-lef = "build/slice/views/cwe_slice.lef"
-gds = "build/slice/results/asap7/cwe_slice/base/6_final.gds"
-lib = { slow = "build/slice/views/cwe_slice_slow.lib", typical = "build/slice/views/cwe_slice_typ.lib", fast = "build/slice/views/cwe_slice_fast.lib" }
-
 [[inserted]]
 hold = { scan_en = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
