@@ -842,3 +842,39 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`top_closure4`
+   * - C8
+     - 3028a8f
+     - both
+     - CI in a fresh clone with an empty HOME, passed, 22 min 56 s (beside run W1's top pair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure4`
+   * - W1
+     - 3028a8f (layouts of S6 and T32)
+     - both
+     - whole sign-off of all four configurations with --record: cwe_slice and cwe_slice-shift SIGNOFF PASS; the top pair had passed every check but the port audit, levels, goals and record when this row was written; own checks all pass
+     - +11.6 (top, func, sign-off); +40.6 (slice)
+     - 0
+     - +3.4 (top, FF); +5.9 (slice, FF)
+     - n/a
+     - 0
+     - 58,282
+     - 9,297
+     - :doc:`top_closure4`
+   * - W2
+     - 060b5bc (layout of T32)
+     - top
+     - cwe_top power and ir with --record, each slice at its functional run's 11.47 mW: 117.6 mW, 1.10% drop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 58,282
+     - 9,297
+     - :doc:`top_closure4`

@@ -1,41 +1,42 @@
 name,figure,value
-cwe_slice,bench_busy_from_ns,257
-cwe_slice,bench_busy_to_ns,3142
-cwe_slice,bench_lanes,8
-cwe_slice,bench_pair_cycles,273
-cwe_slice,bench_shift_from_ns,689
-cwe_slice,bench_shift_to_ns,1089
-cwe_slice,cell_area_um2,3153.16
+cwe_slice,bench_busy_from_ns,435
+cwe_slice,bench_busy_to_ns,6504
+cwe_slice,bench_cycles,6782
+cwe_slice,bench_pair_cycles,280
+cwe_slice,bench_shift_from_ns,446
+cwe_slice,bench_shift_to_ns,1078
+cwe_slice,cell_area_um2,3128.17
 cwe_slice,core_area_um2,9156.18
 cwe_slice,die_area_um2,9604
 cwe_slice,excepted_endpoints,6674
 cwe_slice,exceptions,2
-cwe_slice,hold_slack_ns,0.008172
+cwe_slice,hold_slack_ns,0.005855
 cwe_slice,multicycles,7
 cwe_slice,period_ns,1
-cwe_slice,power_mw,12.4094
-cwe_slice,setup_slack_ns,0.04524
+cwe_slice,power_mw,11.4653
+cwe_slice,setup_slack_ns,0.040565
 cwe_slice,synth_cells,17563
 cwe_slice,timed_endpoints,21116
-cwe_slice,wire_length_um,113351
-cwe_slice-shift,bench_busy_from_ns,257
-cwe_slice-shift,bench_busy_to_ns,3142
-cwe_slice-shift,bench_lanes,8
-cwe_slice-shift,bench_pair_cycles,273
-cwe_slice-shift,bench_shift_from_ns,689
-cwe_slice-shift,bench_shift_to_ns,1089
-cwe_slice-shift,cell_area_um2,3153.16
+cwe_slice,wire_length_um,115084
+cwe_slice-shift,bench_busy_from_ns,435
+cwe_slice-shift,bench_busy_to_ns,6504
+cwe_slice-shift,bench_cycles,1523
+cwe_slice-shift,bench_pair_cycles,280
+cwe_slice-shift,bench_shift_from_ns,446
+cwe_slice-shift,bench_shift_to_ns,1078
+cwe_slice-shift,cell_area_um2,3128.17
 cwe_slice-shift,core_area_um2,9156.18
 cwe_slice-shift,die_area_um2,9604
 cwe_slice-shift,excepted_endpoints,6674
 cwe_slice-shift,exceptions,2
-cwe_slice-shift,hold_slack_ns,0.008172
+cwe_slice-shift,hold_slack_ns,0.005855
 cwe_slice-shift,multicycles,7
 cwe_slice-shift,period_ns,1
-cwe_slice-shift,setup_slack_ns,0.04524
+cwe_slice-shift,power_mw,5.22802
+cwe_slice-shift,setup_slack_ns,0.040565
 cwe_slice-shift,synth_cells,17563
 cwe_slice-shift,timed_endpoints,21116
-cwe_slice-shift,wire_length_um,113351
+cwe_slice-shift,wire_length_um,115084
 cwe_top,bench_busy_from_ns,257
 cwe_top,bench_busy_to_ns,3142
 cwe_top,bench_lanes,8

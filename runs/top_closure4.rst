@@ -192,3 +192,48 @@ over any limit at any corner. The flow's own final report still reads
 setup at -4.5 ps at SS on ``pred1_valid`` into ``u_slice1`` (a weak port
 buffer, BUFx2 driving 19.4 fF at 96 ps), where sign-off's slack check
 meets it; ``make timing-top`` therefore stops there with FLW-0941.
+
+Whole runs
+----------
+
+Run W1 judged the slice of run S6 and the top of run T32 whole, in one
+build folder at commit 3028a8f, as ``make signoff`` orders them: the two
+slice configurations side by side, then the two top configurations side by
+side with the project's own checks beside them, each run with ``--record``.
+
+Both slice configurations closed with SIGNOFF PASS. When this record was
+written, the top configurations had passed every check but those of the
+port audit (clocks, exceptions, constrained, sdc), levels, goals and record,
+which were still running: slack at every corner in both modes, electrical,
+DRC, LVS, routing, equivalence, power, drop, gate-level runs, mutants and
+coverage. The flow reads the port registers of ``clk`` within +40.7 ps
+(``u_result_merge.result[12]`` at SS, in the spine under the evaluator),
+then the recon stages in the north strip at about +29 ps; on release 1.0
+the flow read 6.5 ps less than sign-off.
+
+In both top configurations sign-off counted every slice at 5.228 mW, the
+power of the slice's shift run: with the slice's own bench both slice runs
+stand in ``build/signoff``, and the functional top took the shift one too.
+Each top configuration now names its slice run (commit 060b5bc), and run W2
+(``--only power,ir --record`` on the functional top, same layout and build)
+counts each slice at its functional 11.47 mW: 117.6 mW in all, of which
+91.7 mW are the slices, and a static drop of 1.10% against the top's 1.9%.
+Its power figure replaces W1's in the record.
+
+The project's own checks on S6 and T32 all pass: the four-state reset, the
+shift simulation through all 160 chains (1,541,443 bits) and the slice's 16
+(112,957 bits), the target checks (``pred0/1`` over 13.8 to 99.7 um), flat
+timing (above), and the vectorless shift drop of both levels.
+
+Margins that moved from release 1.0 (run V1) to run W1, all in sign-off:
+
+==========================  ============  ============  ==========================================
+figure                      V1            W1            cause
+==========================  ============  ============  ==========================================
+slice setup at SS           +45.2 ps      +40.6 ps      slice re-placed around the fixed pins
+slice hold at FF            +8.2 ps       +5.9 ps       the same
+top setup at SS, func      +14.3 ps      +11.6 ps      top re-placed around the new slice views
+top hold at FF, func        +3.9 ps       +3.4 ps       the same; the ECO pads hold to 3 ps
+top hold at FF, shift       +4.5 ps       +3.4 ps       the same
+top setup at SS, shift      +57.1 ps      +103.7 ps     (gained)
+==========================  ============  ============  ==========================================
