@@ -201,15 +201,22 @@ build folder at commit 3028a8f, as ``make signoff`` orders them: the two
 slice configurations side by side, then the two top configurations side by
 side with the project's own checks beside them, each run with ``--record``.
 
-Both slice configurations closed with SIGNOFF PASS. When this record was
-written, the top configurations had passed every check but those of the
-port audit (clocks, exceptions, constrained, sdc), levels, goals and record,
-which were still running: slack at every corner in both modes, electrical,
-DRC, LVS, routing, equivalence, power, drop, gate-level runs, mutants and
-coverage. The flow reads the port registers of ``clk`` within +40.7 ps
-(``u_result_merge.result[12]`` at SS, in the spine under the evaluator),
-then the recon stages in the north strip at about +29 ps; on release 1.0
-the flow read 6.5 ps less than sign-off.
+Both slice configurations closed with SIGNOFF PASS, and both top
+configurations with SIGNOFF OPEN, on clocks alone::
+
+    SIGNOFF OPEN cwe_top (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN cwe_top-shift (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Port skew passes at every corner, and the worst port registers are those
+the flow read: ``u_result_merge.result[12]`` in the spine under the
+evaluator at 42.5 ps from the mean at SS and 35.9 ps at TT, and
+``u_recon_pipe.recon_out[77]`` at 34.1 ps at FF; next come the recon
+stages in the north strip at x = 158 um, about 29 ps late on the flow's
+parasitics. Levels passes on the slice's own runs. The new miss is the
+clock-pin slew at TT: 87.0 ps against 60 on 7 of 7,763 register clock
+pins, the worst again ``u_result_merge.result[12]``, whose lateness it
+likely explains. The tree is built to 45 ps, and the cause of these seven
+pins was not traced in this round; the ECO stage does not touch clock nets.
 
 In both top configurations sign-off counted every slice at 5.228 mW, the
 power of the slice's shift run: with the slice's own bench both slice runs
@@ -218,7 +225,8 @@ Each top configuration now names its slice run (commit 060b5bc), and run W2
 (``--only power,ir --record`` on the functional top, same layout and build)
 counts each slice at its functional 11.47 mW: 117.6 mW in all, of which
 91.7 mW are the slices, and a static drop of 1.10% against the top's 1.9%.
-Its power figure replaces W1's in the record.
+Its power figure replaces W1's in the record. W1 itself read 67.7 mW and
+0.994% of drop in the functional top, and 74.6 mW and 0.996% in shift.
 
 The project's own checks on S6 and T32 all pass: the four-state reset, the
 shift simulation through all 160 chains (1,541,443 bits) and the slice's 16
