@@ -857,7 +857,7 @@ change needs a reason from a report, a review or a failing test.
    * - W1
      - 3028a8f (layouts of S6 and T32)
      - both
-     - whole sign-off of all four configurations with --record: cwe_slice and cwe_slice-shift SIGNOFF PASS; the top pair had passed every check but the port audit, levels, goals and record when this row was written; own checks all pass
+     - whole sign-off of all four configurations with --record: cwe_slice and cwe_slice-shift SIGNOFF PASS; cwe_top and cwe_top-shift SIGNOFF OPEN on clocks alone (clock-pin slew at TT 87.0 ps on 7 pins; port skew and levels pass); own checks all pass
      - +11.6 (top, func, sign-off); +40.6 (slice)
      - 0
      - +3.4 (top, FF); +5.9 (slice, FF)
