@@ -102,12 +102,22 @@ SIGNOFF_CHECK_THREADS := 3
 layouts: $(SRAM_POWER_VIEW) gds-slice views-slice timing-slice gds-top
 
 # A job that never starts leaves no exit code, which counts as a failure. The machine's
-# memory is sampled once a minute into memory.log while this make lives, and each phase's
-# start and end go to phases.log, so that the record gives each phase's peak.
+# memory is sampled once a minute into memory.log while the steps run, and each phase's start
+# and end go to phases.log, so that the record gives each phase's peak. The sampler belongs to
+# the recipe's shell, which ends it when the steps end, pass, fail or are interrupted; it
+# watches that shell as well. (Watching make's own id by $$PPID, it once outlived the make.)
+# SIGNOFF_STEPS names the steps, so that a short target can stand in to try the sampler.
 signoff_phase = echo "$(1) $$(date -u +%FT%TZ)" >> $(SIGNOFF_LOGS)/phases.log
+SIGNOFF_STEPS ?= signoff-steps
+.PHONY: signoff-steps
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@sh scripts/sample_memory.sh $(SIGNOFF_LOGS)/memory.log $$PPID > /dev/null 2>&1 &
+	@sh scripts/sample_memory.sh $(SIGNOFF_LOGS)/memory.log $$$$ > /dev/null 2>&1 & sampler=$$!; \
+	trap 'kill $$sampler 2> /dev/null' EXIT; trap 'exit 130' INT TERM HUP; \
+	echo "memory sampler $$sampler" >> $(SIGNOFF_LOGS)/phases.log; \
+	$(MAKE) --no-print-directory $(SIGNOFF_STEPS)
+
+signoff-steps:
 	@$(call signoff_phase,layouts start)
 	@$(MAKE) --no-print-directory layouts
 	@$(call signoff_phase,layouts end)

@@ -5,7 +5,9 @@
 #
 #   sample_memory.sh LOG PID [SECONDS]
 #
-# It ends by itself when PID has ended. A line that cannot be read is written as such.
+# It ends by itself when PID has ended or lingers as a zombie that nobody reaps (kill -0 still
+# finds a zombie), and when it is ended by its caller, as make signoff does when its recipe
+# ends. A line that cannot be read is written as such.
 log=$1
 watch=$2
 step=${3:-60}
@@ -14,11 +16,19 @@ if [ -z "$log" ] || [ -z "$watch" ]; then
     exit 2
 fi
 echo "# time used_MiB available_MiB | five largest processes: pid name rss_MiB" >> "$log"
-while kill -0 "$watch" 2>/dev/null; do
+alive() {
+    state=$(ps -o stat= -p "$watch" 2>/dev/null)
+    [ -n "$state" ] && [ "${state#Z}" = "$state" ]
+}
+nap=
+trap 'kill $nap 2> /dev/null; exit 0' TERM INT HUP
+while alive; do
     mem=$(free -m | awk '/^Mem:/ { print $3, $7 }')
     [ -n "$mem" ] || mem="unread unread"
     top=$(ps -eo pid=,comm=,rss= --sort=-rss | head -n 5 |
         awk '{ printf " %s %s %d;", $1, $2, $3 / 1024 }')
     echo "$(date -u +%H:%M:%S) $mem |$top" >> "$log"
-    sleep "$step"
+    sleep "$step" &
+    nap=$!
+    wait $nap
 done
