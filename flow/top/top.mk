@@ -130,17 +130,21 @@ $(TOP_RESULTS)/5_1_grt.sdc: $(TOP_RESULTS)/5_1_grt.odb ;
 $(eval $(call layout_step,TOP,5_2_route,5_1_grt.odb 5_1_grt.sdc,$(TOP_BACKEND)))
 $(eval $(call layout_step,TOP,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(TOP_BACKEND) $(ROUTER_ROUTED_REPAIR) \
 	$(TOP_FLOW)/vt_recovery.tcl))
-# ECO on the routed database: the last misses that sign-off reads, timed on the open extractor's
-# parasitics, which need the layout as DEF
+# ECO on the routed database: first far register clock pins and slow port buffers, on the router's
+# own extraction at SS (eco_prepare.tcl); then the last misses that sign-off reads, timed on the
+# open extractor's parasitics, which need the layout as DEF. A register counts as far from its
+# leaf buffer beyond the tree's cluster diameter (-sink_clustering_max_diameter in backend.mk).
 TOP_EXTRACTOR ?= $(shell command -v openroad)
 TOP_ECO_SETTINGS = TOP_ECO_HOLD_MARGIN=3 TOP_ECO_PORT_HOLD_MARGIN=25 TOP_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
-	TOP_ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L TOP_ECO_PORT_BUFFER=BUFx6f_ASAP7_75t_SL
+	TOP_ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L TOP_ECO_PORT_BUFFER=BUFx6f_ASAP7_75t_SL TOP_ECO_LEAF_REACH=50
 TOP_ECO_FILES = ECO_DEF=$(TOP_RESULTS)/5_route.odb.def ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
 	ECO_HOLD_LIST=$(TOP_RESULTS)/5_4_eco_fast.txt ECO_SLEW_LIST=$(TOP_RESULTS)/5_4_eco_slow.txt
 $(eval $(call layout_stamp,TOP,5_4_eco,5_3_fillcell.odb 5_1_grt.sdc,$(TOP_BACKEND) $(TOP_FLOW)/eco.tcl \
-	$(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco_find.tcl $(TOP_SDC),$(TOP_ECO_SETTINGS)))
+	$(TOP_FLOW)/eco_prepare.tcl $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco_find.tcl $(TOP_SDC),$(TOP_ECO_SETTINGS)))
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/5_4_eco.inputs
 	$(ORFS_TOP) do-5_route do-5_route.sdc
+	$(ORFS_TOP) run RUN_SCRIPT=$(TOP_FLOW)/eco_prepare.tcl RUN_LOG_NAME_STEM=5_4_eco_prepare CORNERS=slow \
+	  $(TOP_ECO_SETTINGS)
 	$(ORFS_TOP) 5_route.odb.def
 	$(ORFS_TOP) run RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  OPENROAD_EXE=$(TOP_EXTRACTOR) $(TOP_ECO_FILES)
