@@ -28,8 +28,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reach [expr {double($::env(TOP_ECO_LEAF_REACH))}]
 
+# the router's extraction, as the final report takes it, read back for the timer
 proc prepare_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco_prepare.spef
+  write_spef $spef
+  read_spef $spef
 }
 
 proc iterm_xy {iterm} {
