@@ -63,17 +63,17 @@ cwe_top-shift,bench_lanes,8
 cwe_top-shift,bench_pair_cycles,273
 cwe_top-shift,bench_shift_from_ns,689
 cwe_top-shift,bench_shift_to_ns,1089
-cwe_top-shift,cell_area_um2,9297.37
+cwe_top-shift,cell_area_um2,9297.67
 cwe_top-shift,core_area_um2,98886.2
 cwe_top-shift,die_area_um2,99724.9
 cwe_top-shift,excepted_endpoints,18052
 cwe_top-shift,exceptions,11
-cwe_top-shift,hold_slack_ns,0.003367
+cwe_top-shift,hold_slack_ns,0.003422
 cwe_top-shift,multicycles,7
 cwe_top-shift,pair_cycles_over_plan,-19
 cwe_top-shift,period_ns,1
-cwe_top-shift,power_mw,74.6264
-cwe_top-shift,setup_slack_ns,0.011637
+cwe_top-shift,power_mw,74.617
+cwe_top-shift,setup_slack_ns,0.021357
 cwe_top-shift,synth_cells,30437
 cwe_top-shift,timed_endpoints,43261
-cwe_top-shift,wire_length_um,1.53624e+06
+cwe_top-shift,wire_length_um,1.53579e+06
