@@ -476,7 +476,7 @@ sign-off), and sign-off reads it met on the layout of record (run T27).
 .. figure:: cwe_slice_routed.png
    :width: 400
 
-   The routed slice, 98 x 98 um: six SRAMs in two mirrored columns with their
+   The routed slice of run S6, 98 x 98 um: six SRAMs in two mirrored columns with their
    pins facing the datapath between them, prediction pins on the north edge
    and the link, clock, reset and scan pins on the south edge
    (``make picture-slice``).
@@ -484,7 +484,7 @@ sign-off), and sign-off reads it met on the layout of record (run T27).
 .. figure:: cwe_top_routed.png
    :width: 700
 
-   The routed top, wires on M1 to M5 only (grey M1, blue M2, green M3,
+   The routed top of run T34, wires on M1 to M5 only (grey M1, blue M2, green M3,
    orange M4, pink M5); M6 and above, the vias and the supply grid are
    hidden, so the slices show as named outlines (``make picture-top-routed``).
 
