@@ -878,3 +878,123 @@ change needs a reason from a report, a review or a failing test.
      - 58,282
      - 9,297
      - :doc:`top_closure4`
+   * - T34
+     - 03f9560 (flow), on T32's routed database
+     - top
+     - first ECO round on T32's routed database: seven far register clock pins moved to the nearest leaf of their branch, pred1_valid's port buffer sized up; then the ECO (104 cells), GDS; the flow's final timing passes at every corner; layout of record
+     - +8.7 (flow)
+     - 0
+     - +4.2 (FF, func), +0.1 (FF, shift), flow
+     - n/a
+     - 0
+     - 58,285
+     - 9,297
+     - :doc:`top_closure5`
+   * - R10
+     - c870907
+     - both
+     - both levels rebuilt from the RTL in a new build folder, at the flow whose first ECO round reads the router's extraction by SPEF: every stage database, final netlist, DEF and SPEF equal S6's and T34's; the top's GDS equal up to the dates in its headers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure5`
+   * - Y0
+     - 03f9560 (layout of T34)
+     - top
+     - sign-off --only slack,electrical, both top configurations: PASS
+     - +21.4 (sign-off)
+     - 0
+     - +3.4 (FF, sign-off)
+     - n/a
+     - n/a
+     - 58,285
+     - 9,297
+     - :doc:`top_closure5`
+   * - Y1
+     - 03f9560 (layout of T34)
+     - top
+     - sign-off --only clocks,slack,electrical, cwe_top: SIGNOFF FAIL only on the stale pending row (nothing failed under it); clock-pin slew at TT 41.5 ps, port skew 29.2 / 32.7 / 33.8 ps at SS / TT / FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 58,285
+     - 9,297
+     - :doc:`top_closure5`
+   * - Y2
+     - 03f9560 (layout of T34)
+     - top
+     - whole sign-off of cwe_top-shift with --record: SIGNOFF FAIL only on the stale pending row; every check passed (74.6 mW, 0.996% drop)
+     - n/a
+     - +21.4 (sign-off)
+     - 0
+     - +3.4 (FF, sign-off)
+     - n/a
+     - 58,285
+     - 9,297
+     - :doc:`top_closure5`
+   * - Y3
+     - 848c30d (layout of T34)
+     - top
+     - whole sign-off of cwe_top with --record and no pending row: SIGNOFF PASS (117.6 mW, 1.098% drop)
+     - n/a
+     - +21.4 (sign-off)
+     - 0
+     - +3.4 (FF, sign-off)
+     - n/a
+     - 58,285
+     - 9,297
+     - :doc:`top_closure5`
+   * - Y4
+     - 848c30d (layout of T34)
+     - top
+     - sign-off --only clocks, cwe_top-shift, with no pending row: PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 58,285
+     - 9,297
+     - :doc:`top_closure5`
+   * - O6
+     - 03f9560 (layouts of S6 and T34)
+     - both
+     - own checks, all pass: reset, shift simulation of both levels, target checks, flat timing (worst +7.7 ps at SS on recon_out[492], hold +4.2 ps at FF), vectorless shift drop (top 1.160%)
+     - +7.7 (flat)
+     - 0
+     - +4.2 (flat, FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure5`
+   * - M1
+     - 7a3add6
+     - none
+     - make signoff's memory sampler with a short target standing in for the steps: ended on pass (exit 0), fail (exit 2) and interrupt (exit 130)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure5`
+   * - C9
+     - 29a4061
+     - both
+     - CI in a fresh clone with an empty HOME, passed, 19 min 5 s (beside runs Y1 and Y2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure5`
