@@ -39,7 +39,7 @@ M1      7a3add6   make signoff's memory sampler on a short    sampler ended at o
                   target                                      and interrupt
 ======  ========  ==========================================  =======================================
 
-Runs T34, Y0 to Y3 and O6 ran in one build folder, a copy of run W1's
+Runs T34, Y0 to Y4 and O6 ran in one build folder, a copy of run W1's
 whose slice (run S6) and top stages up to the routed database (run T32)
 were not redone; only the ECO stage and what follows it ran again.
 
@@ -47,7 +47,7 @@ The seven clock pins
 --------------------
 
 Sign-off's clocks report on T32 (run W1) and the flow's own final report at
-TT name the same pins. Each of the three leaf nets that drive them has its
+TT name the same pins. Each of the four leaf nets that drive them has its
 buffer at one edge of a slice and some of its registers at the other:
 
 ===========================  ============  =====  ========  ==================  ============
@@ -82,7 +82,8 @@ databases give the moves; which step of that repair made them was read
 from its options, not isolated by a rerun (the tools notes, section
 Layout).
 
-Of the three explanations the issue names, none holds: the flow's own final
+Of the three explanations weighed (the flow's parasitics, the corners it
+loads, the masters it skips), none holds: the flow's own final
 report at TT, on its own parasitics and with its own choice of masters,
 read the same pin at 87.0 ps (11 of 7,763 pins over 60 ps, against
 sign-off's 7; the flow's extraction reads a little higher), and the reports
@@ -114,8 +115,9 @@ in func, on the router's own extraction as the final report takes it, and:
 Both queries go by geometry, branch and slack, not by name. On T34 the
 round found eight far pins and moved seven; ``u_evaluator.g_link[4]``
 ``.data[86]`` lies 56.5 um from its leaf with no other leaf of its branch
-within 50 um and stays (25.1 ps at TT on the flow's final parasitics). It sized up ``input574``
-(``pred1_valid``, -4.5 ps) and routed 11 nets again with no violation:
+within 50 um and stays (25.1 ps at TT on the flow's final parasitics). It
+sized up ``input574`` (``pred1_valid``, -4.5 ps) and routed 11 nets again
+with no violation:
 
 ====================================  ======================  =======================  ===================
 register                              new leaf (distance)     clock arrival at SS      slew at SS
@@ -254,8 +256,10 @@ Memory sampler
 --------------
 
 ``make signoff`` started its memory sampler from a recipe line and let it
-watch make's own id. That id can outlive the make as a zombie that nobody
-has reaped yet, which the sampler's test took for a living process. The
+watch make's own id. We read the cause as a zombie: an ended make that
+nobody has reaped yet keeps its id, and the sampler's test (``kill -0``)
+takes a zombie for a living process (shown below); the outliving itself
+was not repeated here. The
 sampler is now a child of the recipe's shell, which ends it on exit,
 interrupt or termination, and it also stops when the id it watches is a
 zombie. ``SIGNOFF_STEPS`` lets a short target stand in for the steps (run
