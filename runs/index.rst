@@ -998,3 +998,27 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`top_closure5`
+   * - G1
+     - 03f9560 (layout of T32)
+     - top
+     - the flow's final timing at TT with its new clock-pin gate, on T32: failed as it should (FLW-0942, 11 register clock pins over 60 ps, worst 87.0 ps on u_result_merge.result[12])
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure5`
+   * - G2
+     - 03f9560 (T32's routed database, scratch copy)
+     - top
+     - the first ECO round with the router stood in by a stub reporting one violation: stopped with FLW-0992, database left unwritten
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure5`

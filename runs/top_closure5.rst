@@ -37,6 +37,10 @@ C9      29a4061   CI in a fresh clone, empty HOME             passed, 19 min 5 s
 O6      03f9560   the project's own checks on S6 and T34      all pass
 M1      7a3add6   make signoff's memory sampler on a short    sampler ended at once on pass, fail
                   target                                      and interrupt
+G1      03f9560   the final timing's TT gate on T32           failed as it should: FLW-0942, 11
+                                                              pins over 60 ps, worst 87.0 ps
+G2      03f9560   the first ECO round with a stub router      stopped with FLW-0992, database
+                  reporting one violation, scratch copy       left unwritten
 ======  ========  ==========================================  =======================================
 
 Runs T34, Y0 to Y4 and O6 ran in one build folder, a copy of run W1's
@@ -304,5 +308,14 @@ What stays open
 - The flow's shift hold at FF reads +0.1 ps on T34 (+0.2 ps on T32); the
   ECO pads hold to 3 ps on the open extractor's parasitics, and sign-off
   reads +3.4 ps. The flow's figure is on the router's own extraction.
+- The final timing's clock-pin gate (FLW-0942) repeats the register loop of
+  the report's slew lines (``top_clock_slew_lines`` in
+  ``flow/top/reports.tcl``) instead of sharing it: that file is an input of
+  every top stage from the tree on, and changing it would have made the
+  build lay the top out again. Sharing the loop is left for a change that
+  lays the top out anew anyway.
+- ``cwe_top-shift`` was not judged whole with the pending list empty; its
+  only failing item in run Y2 was the stale row, and its clocks check
+  passes alone (run Y4).
 - Release 1.1 itself (``make signoff`` from a clean checkout, the release
   bars, the hand-off) is left to a run of its own.
