@@ -28,16 +28,17 @@ port budget below counts from, is:
 =========================  =========  =========  =========
 clock, from the port       SS         TT         FF
 =========================  =========  =========  =========
-``clk`` to the top         509.7 ps   373.6 ps   298.6 ps
-``axi_clk`` to the top     493.0 ps   368.2 ps   297.0 ps
-``clk`` pin of a slice     220.0 ps   165.3 ps   134.1 ps
+``clk`` to the top         470.1 ps   344.8 ps   275.1 ps
+``axi_clk`` to the top     462.6 ps   344.0 ps   276.9 ps
+``clk`` pin of a slice     233.9 ps   173.9 ps   139.8 ps
 =========================  =========  =========  =========
 
-These are sign-off's readings of the release layouts (run V1, the record
-Release 1.0). Inside the top each slice's clock pin is delayed so that the
-slice's registers meet the top's mean (the specification, section Clock
-latency). In shift the AXI-domain registers come later, 565.9 ps at SS and
-361.9 ps at FF (see Scan).
+These are sign-off's readings of the release layouts (run V4, the record
+Release 1.1), each the mean over the clock's port registers as sign-off's
+port-skew check reads it. Inside the top each slice's clock pin is delayed
+so that the slice's registers meet the top's mean (the specification,
+section Clock latency). In shift the AXI-domain registers come later, 612.5 ps at SS and
+385.1 ps at FF (see Scan).
 
 Both resets are synchronous and active low, and either can be asserted
 alone. Each acts at the ports two cycles of its own clock after it is first
@@ -101,8 +102,8 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels from the finished
 layouts into ``build/handoff/cwe_slice`` and ``build/handoff/cwe_top``,
-with ``MANIFEST.rst`` and ``SHA256SUMS`` beside them. The release's set
-(36 files) was written from run V1 at commit 2a999a1. The manifest names
+with ``MANIFEST.rst`` and ``SHA256SUMS`` beside them. Release 1.1's set
+(36 files) was written from run V4 at commit 6f22722. The manifest names
 every file with its source, size and checksum, the run (``HANDOFF_RUN``,
 ``unnamed`` when not set) and the commit, and marks the files whose
 figures rest on the SRAM's typical view.
@@ -162,8 +163,12 @@ Some of these views are not what their names suggest at first sight:
   come out nearly the same as its functional ones.
 - The SRAMs in the GDS are empty cells, because the kit has no layout for
   ``fakeram7_128x64``.
-- Sign-off refuses the slice's shift workload, so
-  ``cwe_slice_shift_power.rpt`` is the project's own vectorless estimate.
+- ``cwe_slice_shift_power.rpt`` is the project's own vectorless estimate
+  of the slice's shift power and drop (10.39 mW, 0.300% VDD and 0.313%
+  VSS in run V4), and the manifest says that sign-off refuses that
+  workload. That held at release 1.0; sign-off now judges the slice's
+  shift workload on the slice's own bench (5.23 mW, 0.130% and 0.098%,
+  run V4), but the hand-off has not been changed to carry its reports.
 - Every Liberty model and every drop report rests on the SRAM's typical
   view (see Power), so their figures are estimates.
 
@@ -202,8 +207,8 @@ their loaded values, which unload as loaded.
 The chains of the top that hold both clock domains start with their
 AXI-domain flops and end on a core flop. In shift the AXI-domain flops are
 clocked after the core registers, behind the clock mux and their own gate:
-their mean comes 56.2 ps (SS), 60.4 ps (TT) and 63.3 ps (FF) after the
-mean of group clock 0's registers (sign-off, run V1), and this order keeps
+their mean comes 142.4 ps (SS), 120.9 ps (TT) and 110.0 ps (FF) after the
+mean of group clock 0's registers (sign-off, run V4), and this order keeps
 every link from a flop to a later clock. No chain passes from one group to
 another.
 
@@ -216,18 +221,19 @@ workload, which is 2.4% at the workload, split as 1.9% for the top and
 back and half of the ``recon`` bits toggling every cycle, and the shift
 workload has every chain shifting random fill. The figures assume bumps on
 one 50 um grid over the whole outline, VDD and VSS in a checkerboard.
-The release layouts measure as follows (run V1; sign-off's figures except
-the slice's shift drop, which is the project's vectorless estimate because
-sign-off refuses that workload):
+The release layouts measure as follows (run V4, sign-off's figures; the
+top's count each slice at the power of its own run of the same workload,
+11.47 mW functional and 5.23 mW in shift, for 117.6 mW and 74.6 mW in
+all):
 
 ==================  ==========  ==========  ==========  ==========
 workload            slice VDD   slice VSS   top VDD     top VSS
 ==================  ==========  ==========  ==========  ==========
-functional          0.457%      0.376%      0.90%       1.06%
-shift               0.267%      0.276%      0.99%       1.03%
+functional          0.345%      0.377%      1.077%      1.098%
+shift               0.130%      0.098%      0.924%      0.996%
 ==================  ==========  ==========  ==========  ==========
 
-The worst sum at 1.25 times is (0.376 + 1.06) x 1.25 = 1.80% on VSS in
+The worst sum at 1.25 times is (0.377 + 1.098) x 1.25 = 1.84% on VSS in
 functional mode, against 3%. The record Static IR drop, both workloads and both levels, gives the earlier
 layouts' figures and the bump pattern.
 
@@ -239,23 +245,23 @@ typical timing and power view.
 Open items that affect integration
 ----------------------------------
 
-Release 1.0 is not signed off, and these items bear on the chip (each with
-its figure in ``signoff/pending``):
+Release 1.1 is signed off at both levels in both modes, with nothing
+pending. These items stay listed and bear on the chip:
 
-- One port register of ``clk`` in the top, the reset pipe's stage for
-  slice 7, is clocked 50.4 ps after the mean at SS against a limit of 50 ps
-  (49.5 ps at TT, 47.2 ps at FF). Setup and hold on every port path meet
-  in sign-off at every corner, and the port budgets above are not eased.
-- The slice's shift power and drop are the project's vectorless estimate,
-  because sign-off refuses that workload; the top's shift drop is
-  sign-off's.
-- The slice's pins are placed with its placement, so the top's north port
-  runs of ``pred1``, ``pred3``, ``pred5`` and ``pred7`` end up to 3.1 um
-  past their slice's east edge. The next layout change fixes the slice's
-  prediction pins and moves those top pins; the port order stays.
-- Flat timing reads ``recon_out`` 29.7 ps short of its 450 ps budget where
-  sign-off reads +16.7 ps, because the two timers count the budget from
-  different arrivals at the same reference register. A neighbour that
-  takes the whole 450 ps relies on sign-off's reading.
+- Port skew of ``clk`` is at most 33.8 ps of the 50 ps limit (29.2, 32.7
+  and 33.8 ps at SS, TT and FF, run V4), and rests on the top's placement:
+  the fix for a clock-branch detour through the edge strips is not in the
+  flow. A later layout of the top must be judged for it again.
+- ``recon_out`` meets its 450 ps budget by +34.4 ps in sign-off and
+  +7.7 ps in the project's flat timing with the eight slices (run V4). The
+  margin rests on where the placer put the second recon stage; no
+  constraint holds it. A neighbour that takes the whole 450 ps relies on
+  that placement.
+- The top's prediction pin spans reach half a channel past the slice
+  edges, while each port's pins end inside its slice's column (``pred0/1``
+  over 13.8 to 99.7 um, run V4). The port order stays as in section Port
+  budgets.
 - The AXI-domain flops capture in a scan test only when ``axi_clk`` rises
-  at the single open capture edge (section Scan).
+  at the single open capture edge, one ``clk`` edge in two (section Scan).
+- The hand-off carries the slice's vectorless shift drop, not sign-off's
+  (section Hand-off views).

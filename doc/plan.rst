@@ -320,16 +320,18 @@ estimate to the routed layout in run T18.
 On the routed clock nets of run T25, which run T26 keeps, the slices'
 registers lie between -10 and +12 ps of the top's mean at SS and within
 12 ps at FF (the record Top closure, third round, section Clock structure).
-On the release layouts, which are run T26's, sign-off puts the mean of the
-top's ``clk`` registers at 509.7 ps (SS), 373.6 ps (TT) and 298.6 ps (FF)
-from the port, and a slice's registers at 220.0, 165.3 and 134.1 ps from
-its clock pin (run V1, the record Release 1.0).
+On release 1.0's layouts, which are run T26's, sign-off put the mean of
+the top's ``clk`` registers at 509.7 ps (SS), 373.6 ps (TT) and 298.6 ps
+(FF) from the port, and a slice's registers at 220.0, 165.3 and 134.1 ps
+from its clock pin (run V1, the record Release 1.0). On release 1.1's,
+which are runs S6 and T34, it puts them at 470.1, 344.8 and 275.1 ps, and
+at 233.9, 173.9 and 139.8 ps (run V4, the record Release 1.1).
 
 A slice clocked late takes that time from the links out of the slice and
 gives it to the prediction inputs and the links into it, and it asks the
 same of hold the other way. The hold repair pads the inputs that the
-alignment takes below the margin. On the layout of record, setup and hold
-on the links met in sign-off (runs T27 and T28).
+alignment takes below the margin. On release 1.1's layout, setup and
+hold on the links meet in sign-off (run V4).
 
 Interface budgets
 ~~~~~~~~~~~~~~~~~
@@ -471,7 +473,8 @@ Regions of 40 um at the two ends of the spine (run T13) missed setup by
 464 ps after the clock tree, against 92 ps for the same flow without
 regions (run T14). With the stages where the placer put them,
 ``recon_out`` still missed its 450 ps budget in run T10 (the record Top
-sign-off), and sign-off reads it met on the layout of record (run T27).
+sign-off), and sign-off reads it met on release 1.0's layout (run T27)
+and on release 1.1's, by +34.4 ps at SS (run V4).
 
 .. figure:: cwe_slice_routed.png
    :width: 400

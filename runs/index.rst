@@ -930,11 +930,11 @@ change needs a reason from a report, a review or a failing test.
      - 03f9560 (layout of T34)
      - top
      - whole sign-off of cwe_top-shift with --record: SIGNOFF FAIL only on the stale pending row; every check passed (74.6 mW, 0.996% drop)
-     - n/a
      - +21.4 (sign-off)
      - 0
      - +3.4 (FF, sign-off)
      - n/a
+     - 0
      - 58,285
      - 9,297
      - :doc:`top_closure5`
@@ -942,11 +942,11 @@ change needs a reason from a report, a review or a failing test.
      - 848c30d (layout of T34)
      - top
      - whole sign-off of cwe_top with --record and no pending row: SIGNOFF PASS (117.6 mW, 1.098% drop)
-     - n/a
      - +21.4 (sign-off)
      - 0
      - +3.4 (FF, sign-off)
      - n/a
+     - 0
      - 58,285
      - 9,297
      - :doc:`top_closure5`
@@ -1022,3 +1022,39 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`top_closure5`
+   * - V4
+     - 6f22722
+     - both
+     - release 1.1: ``make signoff`` from a clean checkout, both levels rebuilt bit for bit the layouts of S6 and T34; all four configurations SIGNOFF PASS with nothing pending; own checks all pass; hand-off written from it
+     - +21.4 (top, sign-off); +40.6 (slice)
+     - 0
+     - +3.4 (top, FF); +5.9 (slice, FF)
+     - n/a
+     - 0
+     - 58,285
+     - 9,297
+     - :doc:`release_1_1`
+   * - O7
+     - 6f22722 (layouts of V4)
+     - top
+     - the flow's final timing (``make timing-top``) in run V4's build: passes at every corner, clock-pin slew at TT 41.6 ps
+     - +8.7 (flow)
+     - 0
+     - +4.2 (FF, func), +0.1 (FF, shift), flow
+     - n/a
+     - n/a
+     - 58,285
+     - 9,297
+     - :doc:`release_1_1`
+   * - C10
+     - 6f22722
+     - both
+     - CI in a fresh clone of the release commit with an empty HOME, passed, 21 min 34 s (beside run V5)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release_1_1`
