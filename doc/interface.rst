@@ -564,6 +564,9 @@ Chains 0 to 127 belong to the slices (16 a slice, slice s owning chains
 128 to 159 to the top. In the RTL every ``scan_out`` bit is 0, since the
 chains are stitched in layout. After shift the functional state is
 whatever was shifted in, so both resets are applied before functional use.
+A pair, result or AXI transfer that is in flight when ``scan_en`` rises
+is therefore lost, so the encoder sends the pair again and the AXI master
+repeats its access after both resets.
 ``rst_n`` ends shift at once, whatever group pulsed last, followed by the
 usual dead time, and the sequencer is back in functional mode with every
 gate open within 7 ``clk`` cycles of ``rst_n`` being sampled low.

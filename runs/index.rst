@@ -1058,3 +1058,15 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`release_1_1`
+   * - M2
+     - 6f22722 (layouts of V4)
+     - top
+     - the three surviving mutants traced and probed by hand on scratch copies of the RTL: none changes specified port behaviour; sign-off --only bench,mutants,coverage and --only gatesim with the unchanged bench pass (29 of 30, 18 of 20; 24 of 24)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release_1_1`

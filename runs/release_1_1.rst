@@ -292,7 +292,7 @@ own checks                         target checks and flat      all pass         
 ``make timing-top``                not recorded                passes (run O7)             first ECO round's port buffer (T34)
 mutants (top, full / control)      29 of 30 / 18 of 20         29 of 30 / 18 of 20         the same draw and the same three
                                                                                            survivors, which release 1.0's record
-                                                                                           did not list
+                                                                                           did not list; traced after the run
 CI                                 C7, 18 min 9 s              C10, 21 min 34 s            not analysed (C10 ran beside run V5)
 =================================  ==========================  ==========================  ==========================================
 
@@ -304,20 +304,40 @@ What failed or went unchecked
 - ``cwe_top-shift`` was not run under the release bars (section Release
   bars).
 - Three mutants survive the top's bench in both top configurations (the
-  same draw each run; the check passes over its bars): in the full draw,
-  ``functional`` stuck at 1 in ``res_ready && functional``
-  (``rtl/cwe_top.sv`` line 331, the result merge's ready); in the control
-  draw, ``u_buffer.rst_n`` stuck at 1 in ``pass_one``'s reset of
-  ``sram_valid`` (``rtl/pass_one.sv`` line 72, in slice 5), and
-  ``read_pending`` stuck at 1 in ``rtl/pingpong_buffer.sv`` line 107 (slice
-  5). Our reading, not traced through the bench, is that no test offers a
-  waiting result with ``res_ready`` high while the block is out of
-  functional mode, and that no test resets or stalls slice 5 at the moments
-  where the other two would show. Each needs a better test; none was written for this release,
-  since the bench is an input of sign-off and only documents and records
-  change after the release commit. The same three survived in run V1 and
-  were not listed in the record Release 1.0. The slice's own bench catches
-  every mutant of its own draw (30 of 30 and 20 of 20).
+  same draw each run; the check passes over its bars, 29 of 30 against 26
+  and 18 of 20 against 14), and the same three survived in run V1, not
+  listed in the record Release 1.0. Each was traced through the RTL after
+  the run and applied by hand to a scratch copy of it, with the bench's
+  twelve runs and targeted probes. None can be caught by a check of
+  behaviour that the specification defines, so no test was added:
+
+  - ``functional`` stuck at 1 in ``res_ready && functional``
+    (``rtl/cwe_top.sv`` line 331) lets the result merge see ``res_ready``
+    at the shift edges of group clock 0 only. In the netlist those edges
+    load scan data into every flop of the top, and the interface (section
+    Scan) leaves the state after shift to the resets. A probe that shifted
+    with a result waiting and left shift without a reset saw the result
+    still offered on the RTL and gone with the mutant, which is
+    behaviour of the RTL alone.
+  - ``rst_n`` stuck at 1 in pass one's reset of ``sram_valid`` (slice 5,
+    ``rtl/pass_one.sv`` line 72). The slice's controller stops its reads at
+    the first reset edge, so the flag is cleared at the second. Probes that
+    reset slice 5 six times in pass one passed with resets of 16 and 2
+    cycles and failed only with one cycle, below the 16 cycles that the
+    interface (section Resets) requires.
+  - ``read_pending`` stuck at 1 in ``rtl/pingpong_buffer.sv`` line 107
+    (slice 5) keeps the read register's clock gate open. The passes take
+    its word only in the cycle after a read, when it is loaded either way,
+    and an assertion that ``read_pending`` equals the OR of the two passes'
+    ``sram_valid`` flags held in every slice in all twelve runs (and its
+    inverse failed at once). The mutant changes power, not the ports.
+
+  The bench's notes (section What the runs leave out) now say this, and
+  the interface (section Scan) says that a transfer in flight when
+  ``scan_en`` rises is lost, which it had only implied. The mutant check
+  with the unchanged bench (``--only bench,mutants,coverage``) and its
+  gate-level runs (``--only gatesim``) passed again on the release build's
+  layouts (run M2, 00:34 UTC).
 - The hand-off target still writes the manifest's sentence that sign-off
   refuses the slice's shift workload, and hands off the vectorless
   estimate instead of sign-off's drop reports for that workload.
