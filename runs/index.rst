@@ -1070,3 +1070,15 @@ change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`release_1_1`
+   * - V5
+     - 6f22722 (layouts of V4)
+     - top
+     - ``signoff run --release`` on cwe_top: SIGNOFF PASS under the release bars (147 min, beside C10 and M2)
+     - +21.4 (sign-off)
+     - 0
+     - +3.4 (FF, sign-off)
+     - n/a
+     - 0
+     - 58,285
+     - 9,297
+     - :doc:`release_1_1`

@@ -6,9 +6,9 @@ V4, from a clean clone of commit 6f2272207ebf368152c7ec803c554f635765448e
 with ``build/`` linked to a new empty folder. The run rebuilt both levels
 from the RTL, ran the four sign-off configurations and the project's own
 checks, and wrote its memory samples and phase times into
-``build/signoff-logs``. The release bars, the flow's own final timing of
-the top and the hand-off ran on the same clone and build (runs V5 to V7
-and O7, below). The commits after the run's commit change only documents
+``build/signoff-logs``. The release bars on ``cwe_top``, the flow's own final
+timing of the top and the hand-off ran on the same clone and build (runs
+V5 and O7, below). The commits after the run's commit change only documents
 and run records; no file that the build, the constraints or sign-off read
 changed.
 
@@ -186,15 +186,26 @@ Release bars
 ------------
 
 Run V5 is ``signoff run signoff/cwe_top.toml -j 8 --release --out
-build/signoff-release/cwe_top`` on the same clone and build, started at
-23:30 UTC after the top pair; runs V6 and V7 follow it, one at a time,
-for ``cwe_slice`` and ``cwe_slice-shift``, each into a folder of its own.
-Their verdicts are added to this record when they end.
-``cwe_top-shift`` is not run under the release bars: at the top a whole
-run takes about two hours and whole runs go one at a time, so its bars
-run did not fit before the release was cut. With ``signoff/pending``
-empty the bars fail any open item, and run V4 judged every configuration
-whole with nothing open.
+build/signoff-release/cwe_top`` on the same clone and build, from 23:30 UTC,
+after the top pair, to 01:57 (147 min), beside the hand-off, CI run
+C10 and the mutant runs M2. It judged ``cwe_top`` under the release bars,
+with the same figures as run V4, and closed with (the line of figures left
+out)::
+
+    PASS  sdc          21 of 21 items passed, 8827 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS cwe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The other three configurations were not run under the bars. At the top a
+whole run takes about two hours and whole runs go one at a time, so
+``cwe_top-shift``'s could not follow V5 before the release was cut, and
+V5 ended too late for the slices' two runs of about 13 minutes each. Runs
+V6 and V7, planned for them, were not started. Each of the three passed
+whole in run V4 with nothing pending; at release 1.0, ``cwe_slice`` also
+passed under the bars (run V3).
 
 Hand-off
 --------
@@ -301,8 +312,8 @@ What failed or went unchecked
 
 - Nothing failed in run V4: every sign-off configuration passed, every own
   check passed, and ``make timing-top`` passed (run O7).
-- ``cwe_top-shift`` was not run under the release bars (section Release
-  bars).
+- ``cwe_slice``, ``cwe_slice-shift`` and ``cwe_top-shift`` were not run
+  under the release bars (section Release bars).
 - Three mutants survive the top's bench in both top configurations (the
   same draw each run; the check passes over its bars, 29 of 30 against 26
   and 18 of 20 against 14), and the same three survived in run V1, not
