@@ -9,8 +9,11 @@ checks, and wrote its memory samples and phase times into
 ``build/signoff-logs``. The release bars on ``cwe_top``, the flow's own final
 timing of the top and the hand-off ran on the same clone and build (runs
 V5 and O7, below). The commits after the run's commit change only documents
-and run records; no file that the build, the constraints or sign-off read
-changed.
+and run records. No file that the build or the constraints read changed.
+Sign-off reads one of the changed documents, the specification, which the
+design file names; its change gives this release's clock latencies and
+``recon_out`` margin, and runs V4 and V5 read it as it stood at the
+release commit.
 
 Command and phases
 ------------------
@@ -333,7 +336,7 @@ What failed or went unchecked
   - ``rst_n`` stuck at 1 in pass one's reset of ``sram_valid`` (slice 5,
     ``rtl/pass_one.sv`` line 72). The slice's controller stops its reads at
     the first reset edge, so the flag is cleared at the second. Probes that
-    reset slice 5 six times in pass one passed with resets of 16 and 2
+    reset slice 5 at six points in pass one passed with resets of 16 and 2
     cycles and failed only with one cycle, below the 16 cycles that the
     interface (section Resets) requires.
   - ``read_pending`` stuck at 1 in ``rtl/pingpong_buffer.sv`` line 107
