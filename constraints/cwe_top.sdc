@@ -104,7 +104,7 @@ if {$mode eq "func"} {
 
   # Every clock gate stays shut for four clk cycles after the internal scan enable changes, which
   # the assertion in cwe_test_clocks checks, so its copies have four cycles to reach the registers,
-  # clock gates and slices. The ports that it gates keep one cycle: the outside samples them.
+  # clock gates and slices.
   # The slices are named by their scan-enable pins, which hold in the flat netlist too.
   set scan_enable_loads [concat [all_registers] [get_cells -filter "ref_name =~ ICG*" *]]
   set_multicycle_path 4 -setup -start -from $scan_enable -to $scan_enable_loads
@@ -112,9 +112,11 @@ if {$mode eq "func"} {
   set_multicycle_path 4 -setup -start -from $scan_enable -through [get_pins u_slice*/scan_en]
   set_multicycle_path 3 -hold -start -from $scan_enable -through [get_pins u_slice*/scan_en]
 } else {
-  # The internal scan enable and the sequencer's mode register are held at 1 throughout shift.
+  # The internal scan enable and the sequencer's mode register are held at 1 throughout shift,
+  # and the core ports' holds at 0, since scan_en is high.
   foreach register $scan_enable { set_case_analysis {*}[register_output $register 1] }
   set_case_analysis {*}[register_output [get_cells u_test_clocks.shift_mode*] 1]
+  foreach register [get_cells u_test_clocks.port_open*] { set_case_analysis {*}[register_output $register 0] }
   # The AXI-domain clock mux selects group clock 0 in shift.
   set_case_analysis {*}[register_output $clock_select 1]
   # axi_clk is not used in shift; it is held low so that its mux input carries nothing

@@ -487,7 +487,10 @@ Resets
 Both resets are synchronous and active low, and are registered in the top
 through two stages before they reach any other logic. A reset therefore
 takes effect at the ports two cycles of its own clock after it is first
-sampled low, and ends two cycles after it is first sampled high.
+sampled low, and ends two cycles after it is first sampled high. This
+holds whatever the scan sequencer is doing, also while it has the clocks
+stopped in shift or in a dead time, because the port holds have reset
+stages of their own that keep running there.
 
 .. list-table::
    :header-rows: 1
@@ -500,27 +503,48 @@ sampled low, and ends two cycles after it is first sampled high.
      - 16 ``clk`` cycles
      - the slices and every pair in them, the evaluator and its pools, the
        result merge, the active register set (to its reset values), the test
-       clock sequencer (back to functional mode)
-     - the shadow set, a pending commit (completed after the reset), the
-       AXI4-Lite port and any transfer on it, ``recon_out``
+       clock sequencer (back to functional mode), a pending commit
+       (cancelled, below)
+     - the shadow set, the AXI4-Lite port and any transfer on it,
+       ``recon_out``
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles
      - the AXI4-Lite port and any transfer on it, the shadow set (to its
        reset values), a pending commit (cancelled)
      - the active set and every evaluation, the slices, the results
 
+While the logic behind a port is in reset, the port takes no transfer:
+``pred<N>_ready``, ``res_valid``, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low.
+``recon_out`` is a plain delay and keeps running.
+
 The minimum lengths cover the clock sequencer, which may need up to 12
 ``clk`` cycles to return to functional mode and open the clock gates from
-any start state, and the two reset stages. While the logic behind a port is
-in reset, the port takes no transfer: ``pred<N>_ready``, ``res_valid``,
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
-and ``s_axi_rvalid`` are low. ``recon_out`` is a plain delay and keeps
-running.
+any start state, and the two reset stages. The two resets may come in any
+order, one after the other or overlapping. After both have been applied at
+their minimum lengths, from any start state, the active set holds its
+reset values and no commit is pending.
+
+At power-up the sequencer's state is unknown. ``rst_n`` still reaches the
+prediction and result ports two ``clk`` cycles after it is first sampled
+low, since their holds run on the raw ``clk``. The AXI4-Lite port's hold
+runs on the AXI-domain clock, which the sequencer may keep stopped for up
+to 12 ``clk`` cycles, so at power-up ``axi_rst_n`` reaches that port within
+16 ``clk`` cycles of its first low sample, whatever ``rst_n`` does.
 
 A pair whose beats are cut by ``rst_n`` is lost, and the encoder sends it
 again from beat 0. An AXI4-Lite transfer cut by ``axi_rst_n`` gets no
 response. A commit cut by ``axi_rst_n`` either completes with the whole
 old shadow set or does not happen, never half.
+
+A commit that is pending when ``rst_n`` ends, including one written while
+``rst_n`` is low, is cancelled. The core side answers it without a copy,
+so the active set keeps its reset values and the shadow set keeps what was
+written, ``STATUS`` bit 0 falls to 0 within 4 ``clk`` cycles of the
+reset's end, and the next write is taken as usual. We cancel it because
+the AXI side may not have been reset yet and could then hold an arbitrary
+request and shadow set. Software that finds the active set at its reset
+values after ``rst_n`` writes ``CONTROL`` again.
 
 Scan
 ----
@@ -540,10 +564,15 @@ pin and every clock gate's test enable.
   entry to shift runs at least one full turn of groups 0 to 3.
 - Lowering ``scan_en`` ends shift once group 3 has pulsed, so every group
   has shifted the same number of times, stops every group clock for four
-  cycles, and then opens them all for capture.
-- While ``scan_en`` is high, ``pred<N>_ready``, ``res_valid``,
-  ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
-  and ``s_axi_rvalid`` are held low, so no transfer is taken in shift. The
+  cycles, and then opens them all for capture. If shift ends at edge e,
+  every gate opens at edge e+5, the capture edge, also when ``scan_en`` is
+  raised again inside the dead time. The next entry to shift then starts at
+  that edge, and group clock 0 next pulses at e+10.
+- If ``scan_en`` is first sampled high at edge k, ``pred<N>_ready``,
+  ``res_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+  ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from cycle k+2 at the
+  latest, also when edge k falls in a dead time, and stay low until the
+  dead time that ends shift is over. No transfer is taken in that time. The
   top's own flops, ``recon_out`` and ``res_data`` among them, change in
   shift only at group clock 0 edges.
 - The AXI-domain flops are clocked by ``axi_clk`` in functional mode and by

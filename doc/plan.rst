@@ -211,7 +211,7 @@ Top
    * - ``cwe_recon_pipe``
      - the 512-bit pass-through bus, exactly two register stages
    * - ``cwe_test_clocks``
-     - scan-enable register, shift and capture sequencing, the four group clock gates, the AXI-domain clock mux and gate
+     - scan-enable register, shift and capture sequencing, the four group clock gates, the AXI-domain clock mux and gate, the port holds
    * - ``cwe_reset_pipe``
      - two stages for each reset, one copy for each slice and one for the top's own logic
 
@@ -225,7 +225,12 @@ shadow set in one cycle and raises ``commit_done``. The AXI side then drops
 ``commit_pending``, and the core side drops ``commit_done`` and grants
 again. An evaluation in flight therefore never sees two sets. Each stage
 also carries the weight of its candidate with it, so the weight that
-leaves is the one evaluated.
+leaves is the one evaluated. After the core reset the core side treats a
+request as stale until it has seen ``commit_pending`` low once, and
+answers a stale request with ``commit_done`` but no copy. The AXI side
+may come out of power-up or scan with an arbitrary request and shadow set
+and be reset only later, and a copy then would leave arbitrary values in
+the active set, which ``axi_rst_n`` does not clear.
 
 Clocks and modes
 ----------------
@@ -257,7 +262,9 @@ domains, join group 0. The sequencer in ``cwe_test_clocks`` runs on the raw
 - In functional mode all four group gates and the AXI-domain gate are open.
 - When the registered ``scan_en`` rises, the internal scan enable rises at
   the next edge, and all gates shut at that same edge. Four edges later the
-  gates of group 0, 1, 2 and 3 open in turn, one a cycle.
+  gates of group 0, 1, 2 and 3 open in turn, one a cycle. The entry waits
+  for an edge at which every gate pulses, so a request that comes inside
+  the dead time after shift still leaves the capture edge.
 - When the registered ``scan_en`` falls, the sequencer waits for the cycle
   in which group 3 pulses. At that edge the internal scan enable falls and
   all gates shut, and four edges later they all open.
@@ -293,6 +300,22 @@ every scan-enable pin and test enable before the next group clock edge.
 That is a four-cycle multicycle path inside one clock, and an assertion in
 ``cwe_test_clocks`` checks that no group clock and no AXI-domain clock edge
 falls in the dead time.
+
+The top's ports are held by registers of the sequencer, which are not
+scanned. Each prediction port and the result port has a copy on the raw
+``clk``, open in a cycle only when the sequencer's copy of ``rst_n`` is
+high, the registered ``scan_en`` is low and every group pulses in
+functional mode at the next edge. Whatever such a port shows is therefore
+taken at that edge, and a reset or scan request closes it also while the
+group clocks are stopped. The copies gate both sides of each handshake.
+The AXI4-Lite port is held by one register on the AXI-domain clock, so
+that its outputs keep their whole 1.1 ns budget, which a ``clk`` register
+could not give them (the record AXI ports held from the wrong clock). Its
+clock runs until the edge after ``scan_en`` is first sampled high, so the
+register samples ``scan_en`` at its port and sets at that edge or before.
+It follows ``axi_rst_n`` through two stages of its own, and once set it
+stays set while the reset or its first stage is low, because those stages
+are stale after the clock has been stopped.
 
 A chain stays in one group or passes from group g+1 into group g, never the
 other way. The downstream flop is then clocked 1 ns before the upstream one,

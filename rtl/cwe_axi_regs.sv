@@ -5,7 +5,9 @@
 // commit_done (core side). The core side holds the evaluator's grants, waits
 // for its pipeline to empty, copies the whole shadow set into the active set
 // in one clk cycle and only then lets the evaluator grant again. Both clocks
-// come from one source, so the handshake needs no synchronizer.
+// come from one source, so the handshake needs no synchronizer. A commit that
+// is pending when the core reset ends is answered without a copy, because
+// the AXI side may not have been reset yet and then holds an arbitrary set.
 module cwe_axi_regs
   import cwe_pkg::*;
 (
@@ -109,6 +111,7 @@ module cwe_axi_regs
   register_set_t                   active;
   logic                            commit_pending;
   logic                            commit_done;
+  logic                            commit_stale;
   logic                            copy;
   logic                            active_clock;
   logic [SLICES-1:0]               busy;
@@ -307,14 +310,24 @@ module cwe_axi_regs
     end
   end
 
-  // commit, core side
-  assign copy = commit_pending && !commit_done && evaluator_empty;
+  // Commit, core side. Every request seen from the core reset until the
+  // first cycle without one is stale: it is cancelled, answered with
+  // commit_done and no copy.
+  assign copy = commit_pending && !commit_done && !commit_stale && evaluator_empty;
   assign hold = commit_pending || commit_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      commit_stale <= 1'b1;
+    end else if (!commit_pending) begin
+      commit_stale <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       commit_done <= 1'b0;
-    end else if (copy) begin
+    end else if (copy || (commit_pending && commit_stale)) begin
       commit_done <= 1'b1;
     end else if (!commit_pending) begin
       commit_done <= 1'b0;

@@ -1,4 +1,4 @@
-// Scan sequencer, group clock gates and the AXI-domain clock
+// Scan sequencer, group clock gates, the AXI-domain clock and the port holds
 //
 // The sequencer runs on the raw clk, is not scanned and has its own copy of
 // rst_n. Every change of the internal scan enable shuts all gates at that
@@ -6,17 +6,21 @@
 // the group gates then open one a cycle, 0 to 3, and shift ends only at an
 // edge where group 3 pulses. The AXI-domain clock is switched between
 // axi_clk and group clock 0 two edges into the dead time, behind a gate that
-// is shut for the whole dead time.
+// is shut for the whole dead time. The port holds open the top's ports only
+// while the logic behind them is out of reset, in functional mode and
+// clocked at the next edge, whatever the sequencer is doing.
 module cwe_test_clocks
   import cwe_pkg::*;
 (
   input  logic                  clk,
   input  logic                  axi_clk,
   input  logic                  rst_n,
+  input  logic                  axi_rst_n,
   input  logic                  scan_en,
   output logic [SLICES/2-1:0]   group_clock,
   output logic                  axi_domain_clock,
-  output logic [SLICES+1:0]     scan_enable,
+  output logic [SLICES:0]       scan_enable,
+  output logic [SLICES:0]       port_open,
   output logic                  axi_ports_quiet
 );
 
@@ -31,6 +35,8 @@ module cwe_test_clocks
   logic [2:0]        settle;
   logic              settled;
   logic              gates_open_next;
+  logic              ports_open_next;
+  logic [1:0]        axi_reset_stage;
   logic [1:0]        turn;
   logic [GROUPS-1:0] gate_enable;
   logic              axi_gate_enable;
@@ -47,7 +53,8 @@ module cwe_test_clocks
   assign sequencer_reset_n = reset_stage[1];
 
   // Mode. A core reset ends shift at once, whatever group pulsed last, and
-  // the usual dead time follows.
+  // the usual dead time follows. An entry waits for an edge that pulses every
+  // group, so that each exit from shift keeps its capture edge.
   assign settled = settle == '0;
 
   always_comb begin
@@ -55,7 +62,7 @@ module cwe_test_clocks
     if (!sequencer_reset_n) begin
       shift_mode_next = 1'b0;
     end else if (settled) begin
-      if (!shift_mode && scan_request) begin
+      if (!shift_mode && scan_request && gate_enable == '1) begin
         shift_mode_next = 1'b1;
       end
       if (shift_mode && !scan_request && gate_enable[GROUPS-1]) begin
@@ -74,11 +81,20 @@ module cwe_test_clocks
   // (hold three) from the scan_enable registers.
   assign gates_open_next = !mode_change && settled;
 
-  // Scan enable copies: one for each slice, one for the top's clock gates
-  // and one that holds the top's ports quiet in shift.
+  // Ports of the core clock, one copy for each prediction port and one for
+  // the result port. A port is open in a cycle only if the sequencer's copy
+  // of rst_n is high, scan_en was low at the last edge, and every group
+  // pulses in functional mode at the next edge, so whatever it shows is
+  // taken at that edge. The copies run on the raw clk, so a reset closes
+  // them at the second edge after it is sampled, as it reaches the logic
+  // behind them, also while the group clocks are stopped.
+  assign ports_open_next = sequencer_reset_n && !scan_request && !shift_mode_next && gates_open_next;
+
+  // scan enable copies: one for each slice and one for the top
   always_ff @(posedge clk) begin
     shift_mode <= shift_mode_next;
-    scan_enable <= {(SLICES + 2){shift_mode_next}};
+    scan_enable <= {(SLICES + 1){shift_mode_next}};
+    port_open <= {(SLICES + 1){ports_open_next}};
     settle <= {settle[1:0], mode_change};
     turn <= (gates_open_next && shift_mode_next) ? turn + 2'd1 : 2'd0;
     axi_gate_enable <= gates_open_next;
@@ -129,10 +145,19 @@ module cwe_test_clocks
     .gated_clk  (axi_domain_clock)
   );
 
-  // AXI port hold in shift. It is launched by the AXI-domain clock, so the
-  // AXI ports keep their whole budget; the flop is not scanned.
+  // AXI port hold. It is launched by the AXI-domain clock, so the AXI ports
+  // keep their whole budget. That clock runs until the edge after scan_en is
+  // first sampled high and stops only in shift and its dead times, so the
+  // hold samples scan_en at its port and is set from that edge until the
+  // first edge after the dead time. It follows axi_rst_n through its own two
+  // stages, as the AXI registers do. Once set, it also stays set while
+  // axi_rst_n or the first stage is low, because after a stopped clock the
+  // stages are stale and the reset has not yet reached the registers. These
+  // flops are not scanned.
   always_ff @(posedge axi_domain_clock) begin
-    axi_ports_quiet <= shift_mode;
+    axi_reset_stage <= {axi_reset_stage[0], axi_rst_n};
+    axi_ports_quiet <= scan_en || scan_request || shift_mode || !axi_reset_stage[1]
+                       || (axi_ports_quiet && (!axi_rst_n || !axi_reset_stage[0]));
   end
 
   // Checks, sampled half a cycle after each rising edge, where a gated

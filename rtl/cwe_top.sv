@@ -67,8 +67,8 @@ module cwe_top
   logic [GROUPS-1:0]                    group_clock;
   logic                                 core_clock;
   logic                                 axi_clock;
-  logic [SLICES+1:0]                    scan_enable;
-  logic                                 functional;
+  logic [SLICES:0]                      scan_enable;
+  logic [SLICES:0]                      port_open;
   logic                                 axi_ports_quiet;
   logic [SLICES-1:0]                    slice_reset_n;
   logic                                 core_reset_n;
@@ -106,18 +106,16 @@ module cwe_top
     .clk             (clk),
     .axi_clk         (axi_clk),
     .rst_n           (rst_n),
+    .axi_rst_n       (axi_rst_n),
     .scan_en         (scan_en),
     .group_clock     (group_clock),
     .axi_domain_clock(axi_clock),
     .scan_enable     (scan_enable),
+    .port_open       (port_open),
     .axi_ports_quiet (axi_ports_quiet)
   );
 
   assign core_clock = group_clock[0];
-
-  // In shift every flop holds scan data, so the readies and valids at the
-  // ports are held low and no transfer is taken.
-  assign functional = !scan_enable[SLICES+1];
 
   // resets
   cwe_reset_pipe u_reset_pipe (
@@ -130,11 +128,12 @@ module cwe_top
     .axi_reset_n  (axi_reset_n)
   );
 
-  // prediction ports
+  // Prediction ports. The hold closes both sides of each handshake, so the
+  // port and the slice always agree on what was taken.
   assign pred_valid = {pred7_valid, pred6_valid, pred5_valid, pred4_valid,
-                       pred3_valid, pred2_valid, pred1_valid, pred0_valid} & {SLICES{functional}};
+                       pred3_valid, pred2_valid, pred1_valid, pred0_valid} & port_open[SLICES-1:0];
   assign {pred7_ready, pred6_ready, pred5_ready, pred4_ready,
-          pred3_ready, pred2_ready, pred1_ready, pred0_ready} = slice_ready & {SLICES{functional}};
+          pred3_ready, pred2_ready, pred1_ready, pred0_ready} = slice_ready & port_open[SLICES-1:0];
 
   // slices, group g clocking slices 2g and 2g + 1
   cwe_slice u_slice0 (
@@ -328,11 +327,11 @@ module cwe_top
     .cost_ready (cost_ready),
     .cost_data  (cost_data),
     .res_valid  (result_valid),
-    .res_ready  (res_ready && functional),
+    .res_ready  (res_ready && port_open[SLICES]),
     .res_data   (res_data)
   );
 
-  assign res_valid = result_valid && functional;
+  assign res_valid = result_valid && port_open[SLICES];
 
   // registers
   cwe_axi_regs u_axi_regs (
@@ -341,21 +340,21 @@ module cwe_top
     .clk            (core_clock),
     .rst_n          (core_reset_n),
     .scan_enable    (scan_enable[SLICES]),
-    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awvalid  (s_axi_awvalid && !axi_ports_quiet),
     .s_axi_awready  (axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
-    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wvalid   (s_axi_wvalid && !axi_ports_quiet),
     .s_axi_wready   (axi_wready),
     .s_axi_wdata    (s_axi_wdata),
     .s_axi_wstrb    (s_axi_wstrb),
     .s_axi_bvalid   (axi_bvalid),
-    .s_axi_bready   (s_axi_bready),
+    .s_axi_bready   (s_axi_bready && !axi_ports_quiet),
     .s_axi_bresp    (s_axi_bresp),
-    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arvalid  (s_axi_arvalid && !axi_ports_quiet),
     .s_axi_arready  (axi_arready),
     .s_axi_araddr   (s_axi_araddr),
     .s_axi_rvalid   (axi_rvalid),
-    .s_axi_rready   (s_axi_rready),
+    .s_axi_rready   (s_axi_rready && !axi_ports_quiet),
     .s_axi_rdata    (s_axi_rdata),
     .s_axi_rresp    (s_axi_rresp),
     .slice_busy     (slice_busy),
@@ -367,6 +366,7 @@ module cwe_top
     .rates          (rates)
   );
 
+  // AXI ports, held on both sides of each handshake as the others
   assign s_axi_awready = axi_awready && !axi_ports_quiet;
   assign s_axi_wready = axi_wready && !axi_ports_quiet;
   assign s_axi_bvalid = axi_bvalid && !axi_ports_quiet;
@@ -385,7 +385,7 @@ module cwe_top
   // where the open clock gates load the set without a commit, and at the
   // first edge after shift, whose previous sample is a shift edge's. It uses
   // the rst_n port as well because the registered copies start unknown.
-  active_set_stable: assert property (@(posedge core_clock) disable iff (!rst_n || !core_reset_n || !functional)
-    !evaluator_empty && $past(functional) |-> $stable({lambda, index_enable, weights, rates}));
+  active_set_stable: assert property (@(posedge core_clock) disable iff (!rst_n || !core_reset_n || scan_enable[SLICES])
+    !evaluator_empty && !$past(scan_enable[SLICES]) |-> $stable({lambda, index_enable, weights, rates}));
 
 endmodule
