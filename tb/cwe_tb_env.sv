@@ -46,6 +46,21 @@ package cwe_tb_env;
     endcase
   endfunction
 
+  // cycles in which held outputs must stay low
+  typedef struct {
+    longint first;
+    longint last;
+    bit core;
+    bit axi;
+    string what;
+    string mark;
+    longint mark_edge;
+    int bad;
+    longint bad_first;
+    longint bad_last;
+    string seen;
+  } hold_window;
+
   class cwe_bench;
     virtual cwe_tb_if vif;
     real period_ns;
@@ -133,6 +148,13 @@ package cwe_tb_env;
     int group0_moves = 0;
     int recon_armed = 0;
     logic [RECON_BITS-1:0] recon_history [3];
+    bit scan_valids = 1'b0;
+    bit requests_kept = 1'b0;
+    hold_window holds[$];
+    bit edge_watch = 1'b0;
+    bit recon_moved[longint];
+    logic [RECON_BITS-1:0] recon_last;
+    longint last_axi_edge = 1;
 
     // engine state: AXI4-Lite master and register model
 
@@ -384,7 +406,7 @@ package cwe_tb_env;
         end
       end
       flush_request = 1'b0;
-      vif.pred_valid = shift_traffic ? SLICES'($urandom) : pv;
+      vif.pred_valid = shift_traffic ? SLICES'($urandom) : scan_quiet && scan_valids ? '1 : pv;
       for (int s = 0; s < SLICES; s++) vif.pred_data[s] = pd[s];
 
       vif.res_ready = shift_traffic ? 1'($urandom) : !res_held && !scan_quiet && rnd(0, 99) < res_ready_pct;
@@ -406,6 +428,7 @@ package cwe_tb_env;
         awv = 1'b0;
         wv = 1'b0;
         arv = 1'b0;
+        if (requests_kept) return;
         // in shift traffic, requests that must all be left waiting
         vif.awaddr = 12'($urandom);
         vif.wdata = $urandom;
@@ -463,6 +486,9 @@ package cwe_tb_env;
     function void sample_core();
       bit fired;
       cyc++;
+      check_holds();
+      if (edge_watch && vif.recon_out !== recon_last) recon_moved[cyc - 1] = 1'b1;
+      recon_last = vif.recon_out;
       core_rst_history = {core_rst_history[2:0], vif.rst_n};
       if (!core_rst_history[3] && !core_in_reset) begin
         core_in_reset = 1'b1;
@@ -474,13 +500,11 @@ package cwe_tb_env;
         ready_seen = '0;
       end
       if (core_in_reset && core_rst_history[3:2] == 2'b01) begin
-        // the active set returns to its reset values; a pending commit completes later
+        // the active set returns to its reset values and a pending commit is cancelled
         active_history.push_back(reset_set());
         active_lo = active_hi();
-        if (commit_open) begin
-          active_history.push_back(shadow.copy());
-          commit_ambiguous = 1'b1;
-        end
+        commit_open = 1'b0;
+        commit_ambiguous = 1'b0;
       end
 
       if (!shift_check) group0_prev = {vif.recon_out, vif.res_data, vif.rdata, vif.rresp, vif.bresp};
@@ -563,6 +587,7 @@ package cwe_tb_env;
       bit aw_fire, w_fire, ar_fire, b_fire, r_fire;
       axi_txn txn;
       axi_cyc++;
+      last_axi_edge = cyc;
       axi_rst_history = {axi_rst_history[2:0], vif.axi_rst_n};
       if (!axi_rst_history[3] && !axi_in_reset) begin
         // transfers in flight are cut and get no response
@@ -708,6 +733,96 @@ package cwe_tb_env;
         @(negedge vif.clk);
       end
     endtask
+
+    // held outputs and group clock 0 edges, cycle by cycle
+
+    function string edge_text(string mark, longint base, longint value);
+      return value >= base ? $sformatf("%s+%0d", mark, value - base) : $sformatf("%s-%0d", mark, base - value);
+    endfunction
+
+    function string held_high(bit core, bit axi);
+      string text = "";
+      if (core && vif.pred_ready !== '0) text = {text, $sformatf(" pred_ready %b", vif.pred_ready)};
+      if (core && vif.res_valid !== 1'b0) text = {text, $sformatf(" res_valid %b", vif.res_valid)};
+      if (axi && vif.awready !== 1'b0) text = {text, $sformatf(" awready %b", vif.awready)};
+      if (axi && vif.wready !== 1'b0) text = {text, $sformatf(" wready %b", vif.wready)};
+      if (axi && vif.arready !== 1'b0) text = {text, $sformatf(" arready %b", vif.arready)};
+      if (axi && vif.bvalid !== 1'b0) text = {text, $sformatf(" bvalid %b", vif.bvalid)};
+      if (axi && vif.rvalid !== 1'b0) text = {text, $sformatf(" rvalid %b", vif.rvalid)};
+      return text;
+    endfunction
+
+    function void close_hold(hold_window window);
+      if (window.bad == 0) return;
+      fail($sformatf("%s: held outputs high in %0d cycles, from cycle %s to %s (first:%s), expected low in cycles %s to %s",
+                     window.what, window.bad, edge_text(window.mark, window.mark_edge, window.bad_first),
+                     edge_text(window.mark, window.mark_edge, window.bad_last), window.seen,
+                     edge_text(window.mark, window.mark_edge, window.first),
+                     edge_text(window.mark, window.mark_edge, window.last)));
+    endfunction
+
+    // The sample before edge n shows the outputs of cycle n - 1.
+    function void check_holds();
+      longint now = cyc - 1;
+      for (int i = holds.size() - 1; i >= 0; i--) begin
+        if (now >= holds[i].first && now <= holds[i].last) begin
+          string high = held_high(holds[i].core, holds[i].axi);
+          if (high != "") begin
+            if (holds[i].bad == 0) begin
+              holds[i].bad_first = now;
+              holds[i].seen = high;
+            end
+            holds[i].bad++;
+            holds[i].bad_last = now;
+          end
+        end
+        if (now >= holds[i].last) begin
+          close_hold(holds[i]);
+          holds.delete(i);
+        end
+      end
+    endfunction
+
+    function void close_holds();
+      foreach (holds[i]) close_hold(holds[i]);
+      holds.delete();
+    endfunction
+
+    function void hold_low(string what, longint first, longint last, bit core, bit axi, string mark, longint mark_edge);
+      hold_window window;
+      window.first = first;
+      window.last = last;
+      window.core = core;
+      window.axi = axi;
+      window.what = what;
+      window.mark = mark;
+      window.mark_edge = mark_edge;
+      window.bad = 0;
+      window.seen = "";
+      holds.push_back(window);
+    endfunction
+
+    function bit is_axi_edge(longint number);
+      return ((number - last_axi_edge) & 1) == 0;
+    endfunction
+
+    // Returns just after edge number - 1, so that core inputs set next are
+    // first sampled at edge number.
+    task until_core_edge(longint number);
+      if (cyc >= number) fail($sformatf("bench: edge %0d has passed", number));
+      while (cyc < number - 1) @(posedge vif.clk);
+    endtask
+
+    // AXI inputs are driven once an axi_clk cycle, just after its rising edge.
+    task until_axi_edge(longint number);
+      if (!is_axi_edge(number)) fail($sformatf("bench: edge %0d is not an axi_clk edge", number));
+      if (cyc >= number - 1) fail($sformatf("bench: axi_clk edge %0d has passed", number));
+      while (cyc < number - 2) @(posedge vif.clk);
+    endtask
+
+    function longint next_axi_edge(longint number);
+      return is_axi_edge(number) ? number : number + 1;
+    endfunction
 
     // scenario steps
 
@@ -1537,11 +1652,9 @@ package cwe_tb_env;
           note($sformatf("pred%0d_ready rose %0d cycles after the reset ended", s, ready_first_cycle[s] - core_reset_ends));
       end
       poll_commit_done(200, "commit pending across rst_n");
-      // no pair sent after the reset can have reached the evaluator before the copy
-      foreach (open_jobs[id]) open_jobs[id].set_lo = active_lo;
       resolve_active("commit pending across rst_n", which);
-      if (which >= 0 && !same_compared(active_history[which], second))
-        fail("the commit pending across rst_n did not complete with the shadow set");
+      if (which >= 0 && !same_compared(active_history[which], reset_set()))
+        fail("the commit pending across rst_n was not cancelled: the active set is not the reset set");
       read_all(1'b0);
       wait_jobs(20000, "after rst_n in traffic");
 
@@ -1807,6 +1920,426 @@ package cwe_tb_env;
       if (earlier == 0 || later == 0) fail("the commit sweep did not cross the evaluation of a request");
     endtask
 
+    // shared steps of the port, order and capture runs
+
+    // Every slice loads a pair while the result before it waits at the port.
+    task load_every_port();
+      bit waiting = 1'b0;
+      res_held = 1'b1;
+      singles(1, -1, 0);
+      for (int i = 0; i < 3000 && !waiting; i++) begin
+        @(posedge vif.clk);
+        waiting = res_prev_valid;
+      end
+      if (!waiting) fail("no result came while res_ready was held low");
+      singles(1, -1, 0);
+      cycles(24);
+    endtask
+
+    // A write and a read answered, with bready and rready held low.
+    task answer_and_hold();
+      axi_txn write, read;
+      axi_ready_pct = 0;
+      write = axi_post_write(A_LAMBDA, 32'(rnd(1, 255)));
+      read = axi_post_read(A_ID);
+      while (!write.taken || !read.taken) @(posedge vif.clk);
+      cycles(8);
+      if (vif.bvalid !== 1'b1 || vif.rvalid !== 1'b1)
+        note($sformatf("answers not both waiting: bvalid %b rvalid %b", vif.bvalid, vif.rvalid));
+    endtask
+
+    // With both resets in effect the ports are used again, and a read and a
+    // pair wait for the first cycle after them.
+    task resume_after_resets(string what);
+      axi_txn early;
+      logic [31:0] data;
+      while (!core_in_reset || !axi_in_reset) @(posedge vif.clk);
+      scan_quiet = 1'b0;
+      ports_held = 1'b0;
+      res_held = 1'b0;
+      scan_valids = 1'b0;
+      requests_kept = 1'b0;
+      scan_fill = 1'b0;
+      axi_ready_pct = 100;
+      edge_watch = 1'b0;
+      early = axi_post_read(A_ID);
+      singles(1);
+      wait_reset_done();
+      axi_wait(early);
+      if (early.aborted) fail($sformatf("%s: the read waiting for the end of the resets was lost", what));
+      read_status(data);
+      wait_jobs(4000, what);
+    endtask
+
+    task reset_after_shift(string what);
+      scan_request = 1'b0;
+      cycles(16);
+      core_reset(CORE_RESET_MIN);
+      axi_reset(AXI_RESET_MIN);
+      resume_after_resets(what);
+    endtask
+
+    // 13: resets that arrive in shift or in a dead time
+
+    task run_reset_ports();
+      int offsets [] = '{3, 5, 12, 13, 14, 15, 16, 17, 18, 19};
+      start_run();
+      apply_set(full_set());
+
+      // rst_n in shift, with scan_en lowered in the same cycle or kept high
+      for (int keep = 0; keep < 2; keep++) begin
+        foreach (offsets[i]) begin
+          longint k, r, h;
+          string scan = keep ? "kept high" : "lowered";
+          string what = $sformatf("rst_n at k+%0d, scan_en %s", offsets[i], scan);
+          load_every_port();
+          k = cyc + 2;
+          until_core_edge(k);
+          enter_shift();
+          scan_valids = 1'b1;
+          r = k + offsets[i];
+          h = r + CORE_RESET_MIN;
+          hold_low({what, ", shift"}, k + 2, r, 1'b1, 1'b1, "k", k);
+          hold_low(what, r + 2, h + 1, 1'b1, 1'b0, "r", r);
+          until_core_edge(r);
+          core_pulse_left = CORE_RESET_MIN;
+          if (!keep) scan_request = 1'b0;
+
+          // the AXI side was in shift too
+          until_axi_edge(next_axi_edge(r + 8));
+          axi_pulse_left = AXI_RESET_MIN;
+          if (keep) begin
+            until_core_edge(h);
+            scan_request = 1'b0;
+          end
+          resume_after_resets(what);
+        end
+      end
+
+      // axi_rst_n in the last turn of shift or in the dead time after it
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int offset = -3; offset <= 4; offset++) begin
+          longint k, e, a;
+          string what;
+          // k on an axi_clk edge in phase 0, so a is one for odd offsets
+          if ((offset & 1) != (phase == 0 ? 1 : 0)) continue;
+          what = $sformatf("axi_rst_n at %s, phase %0d", edge_text("e", 0, offset), phase);
+          answer_and_hold();
+          k = cyc + 3;
+          if (is_axi_edge(k) != (phase == 0)) k++;
+          until_core_edge(k);
+          enter_shift();
+          until_core_edge(k + 3);
+          scan_request = 1'b0;
+          e = k + 9;
+          a = e + offset;
+          hold_low({what, ", shift"}, k + 2, e - 1, 1'b1, 1'b1, "k", k);
+          hold_low(what, a + 4, a + 2 * AXI_RESET_MIN + 3, 1'b0, 1'b1, "a", a);
+          until_axi_edge(a);
+          axi_pulse_left = AXI_RESET_MIN;
+
+          // the core side once the gates are open again
+          until_core_edge(e + 6 > a + 2 ? e + 6 : a + 2);
+          core_pulse_left = CORE_RESET_MIN;
+          resume_after_resets(what);
+        end
+      end
+      apply_set(full_set());
+      singles(1);
+      wait_jobs(4000, "after the resets in shift");
+    endtask
+
+    // 14: scan entry holds the ports at once
+
+    task run_scan_ports();
+      start_run();
+
+      // answers waiting when scan_en rises
+      for (int phase = 0; phase < 2; phase++) begin
+        longint k;
+        answer_and_hold();
+        k = cyc + 2 + phase;
+        until_core_edge(k);
+        enter_shift();
+        hold_low("answers waiting", k + 2, k + 12, 1'b1, 1'b1, "k", k);
+        until_core_edge(k + 12);
+        reset_after_shift($sformatf("answers waiting, phase %0d", phase));
+      end
+
+      // a read presented with arvalid held high, scan_en around it
+      for (int offset = -4; offset <= 3; offset++) begin
+        longint t, k;
+        string what = $sformatf("arvalid held, scan_en at %s", edge_text("t", 0, offset));
+        t = next_axi_edge(cyc + 8);
+        k = t + offset;
+        scan_quiet = 1'b1;
+        ports_held = 1'b1;
+        res_held = 1'b1;
+        requests_kept = 1'b1;
+        until_core_edge(t - 5);
+        vif.bready = 1'b0;
+        vif.rready = 1'b0;
+        if (k < t - 1) begin
+          until_core_edge(k);
+          enter_shift();
+          until_axi_edge(t);
+          vif.araddr = A_ID;
+          vif.arvalid = 1'b1;
+        end else begin
+          until_axi_edge(t);
+          vif.araddr = A_ID;
+          vif.arvalid = 1'b1;
+          until_core_edge(k);
+          enter_shift();
+        end
+        hold_low(what, k + 2, k + 12, 1'b1, 1'b1, "k", k);
+        until_core_edge(k + 12);
+        reset_after_shift(what);
+      end
+
+      // scan_en again in the cycle that ends a one-cycle shift
+      for (int phase = 0; phase < 2; phase++) begin
+        answer_and_hold();
+        shift_twice(0, phase, 1'b0);
+      end
+    endtask
+
+    // scan_en for one cycle at edge k, so that shift ends at e = k + 9, and
+    // again from edge e + delay
+    task shift_twice(int delay, int phase, bit edges);
+      longint k, e, again;
+      string what = $sformatf("scan_en again at e+%0d, phase %0d", delay, phase);
+      k = cyc + 2 + phase;
+      until_core_edge(k);
+      enter_shift();
+      recon_moved.delete();
+      edge_watch = 1'b1;
+      until_core_edge(k + 1);
+      scan_request = 1'b0;
+      e = k + 9;
+      again = e + delay;
+      hold_low({what, ", first shift"}, k + 2, e - 1, 1'b1, 1'b1, "k", k);
+      hold_low(what, again + 2, e + 12, 1'b1, 1'b1, "e", e);
+      until_core_edge(again);
+      scan_request = 1'b1;
+      until_core_edge(e + 13);
+      scan_request = 1'b0;
+      cycles(2);
+
+      if (edges) begin
+        longint next_group0 = delay <= 4 ? e + 10 : again + 6;
+        if (!recon_moved.exists(k + 6)) fail($sformatf("%s: recon_out did not move at edge k+6, the first group clock 0 edge", what));
+        for (longint n = k + 2; n <= e + 4; n++)
+          if (n != k + 6 && recon_moved.exists(n))
+            fail($sformatf("%s: recon_out moved at edge %s, where group clock 0 is stopped", what, edge_text("e", e, n)));
+        if (!recon_moved.exists(e + 5)) fail($sformatf("%s: recon_out did not move at edge e+5, the capture edge", what));
+        for (longint n = next_group0 - 4; n < next_group0; n++)
+          if (recon_moved.exists(n))
+            fail($sformatf("%s: recon_out moved at edge %s, in the dead time before shift", what, edge_text("e", e, n)));
+        if (!recon_moved.exists(next_group0))
+          fail($sformatf("%s: recon_out did not move at edge %s, the first group clock 0 edge of shift", what,
+                         edge_text("e", e, next_group0)));
+      end
+      edge_watch = 1'b0;
+      reset_after_shift(what);
+    endtask
+
+    // 15: the capture edge kept when scan_en rises in the dead time after shift
+
+    task run_scan_capture();
+      start_run();
+      for (int phase = 0; phase < 2; phase++)
+        for (int delay = 0; delay <= 5; delay++) shift_twice(delay, phase, 1'b1);
+    endtask
+
+    // 16: commits pending across resets in either order
+
+    // Reads the whole active set and compares it with the reset values.
+    task check_active_reset(string what);
+      regset initial_set = reset_set();
+      logic [31:0] data;
+      int wrong = 0;
+      for (logic [11:0] address = A_LAMBDA; address <= A_SET_LAST; address += 12'd4) begin
+        if (address > A_WEIGHTS_HI && address < A_RATES) continue;
+        axi_read(A_ACTIVE + address, data);
+        if (data !== initial_set.read(address)) begin
+          if (wrong == 0)
+            fail($sformatf("%s: active register 0x%03h reads 0x%08h, reset value 0x%08h", what, A_ACTIVE + address,
+                           data, initial_set.read(address)));
+          wrong++;
+        end
+      end
+      if (wrong > 1) note($sformatf("%s: %0d active registers differ from their reset values", what, wrong));
+    endtask
+
+    // The model takes the reset values as the one active set.
+    function void settle_on_reset_set();
+      active_history.push_back(reset_set());
+      active_lo = active_hi();
+      commit_open = 1'b0;
+      commit_ambiguous = 1'b0;
+      write_after_commit = -1;
+      foreach (open_jobs[id]) open_jobs[id].set_lo = active_lo;
+    endfunction
+
+    // Polls STATUS from the end of rst_n until bit 0 is clear.
+    task expect_commit_gone(string what);
+      logic [31:0] status;
+      do begin
+        read_status(status);
+        if (status[0] !== 1'b0 && cyc - core_reset_ends > COMMIT_LIMIT + 16) begin
+          fail($sformatf("%s: STATUS bit 0 still set %0d cycles after rst_n ended", what, cyc - core_reset_ends));
+          return;
+        end
+      end while (status[0] !== 1'b0);
+    endtask
+
+    // Starts a commit of a set unlike the reset values while pairs flow, and
+    // asserts rst_n and axi_rst_n the given number of cycles after the CONTROL
+    // write is taken (none when negative).
+    task commit_into_reset(string what, int core_delay, int axi_delay);
+      axi_txn control;
+      logic [31:0] status;
+      write_compared(distinct_set(reset_set(), reset_set()));
+      singles(1);
+      cycles(rnd(150, 250));
+      control = axi_post_write(A_CONTROL, 32'h1);
+      while (!control.taken) @(posedge vif.clk);
+      flush_request = 1'b1;
+      for (int n = 0; n <= core_delay || n <= axi_delay; n++) begin
+        if (n == core_delay) core_pulse_left = CORE_RESET_MIN;
+        if (n == axi_delay) axi_pulse_left = AXI_RESET_MIN;
+        @(posedge vif.clk);
+      end
+      if (axi_delay < 0) begin
+        while (!core_in_reset) @(posedge vif.clk);
+        read_status(status);
+        if (status[0] !== 1'b1) note($sformatf("%s: the commit was done before rst_n (STATUS 0x%08h)", what, status));
+      end
+    endtask
+
+    task after_reset_set(string what);
+      expect_commit_gone(what);
+      check_active_reset(what);
+      settle_on_reset_set();
+      singles(1);
+      wait_jobs(4000, {what, ", pairs on the reset set"});
+    endtask
+
+    task run_reset_order();
+      axi_txn control;
+      logic [31:0] status;
+      cwe_job job;
+      longint latency;
+      int held = 0;
+      int ctx = rnd(0, CONTEXTS - 1);
+      start_run();
+
+      // The commit waits while eight sum requests drain from the evaluator,
+      // and rst_n follows the CONTROL write at once. The sums come at a fixed
+      // time after the last beat, so the commit is swept across them until it
+      // has twice been seen pending in the reset.
+      job = make_job(0, ctx, 0);
+      enqueue_job(job, 0);
+      wait_jobs(2000, "lone pair");
+      latency = job.done_cycle - job.quadrant[0].last_cycle;
+      for (longint offset = latency - 200; offset <= latency - 40 && held < 2; offset += 4) begin
+        string what = $sformatf("rst_n after CONTROL, %0d cycles before the result", latency - offset);
+        cwe_job trial [SLICES];
+        write_compared(distinct_set(reset_set(), reset_set()));
+        for (int s = 0; s < SLICES; s++) begin
+          trial[s] = make_job(0, ctx, 0);
+          enqueue_job(trial[s], s);
+        end
+        wait_sent(trial[0].quadrant[0], 1000, what);
+        while (cyc < trial[0].quadrant[0].last_cycle + offset) @(posedge vif.clk);
+        control = axi_post_write(A_CONTROL, 32'h1);
+        while (!control.taken) @(posedge vif.clk);
+        core_pulse_left = CORE_RESET_MIN;
+        flush_request = 1'b1;
+        while (!core_in_reset) @(posedge vif.clk);
+        read_status(status);
+        if (status[0] === 1'b1) held++;
+        wait_reset_done();
+        after_reset_set(what);
+        if (status[0] === 1'b1) begin
+          axi_reset(AXI_RESET_MIN);
+          wait_reset_done();
+          check_active_reset({what, ", then axi_rst_n"});
+        end
+      end
+      if (held == 0) fail("no commit was seen pending across rst_n");
+      apply_set(full_set());
+
+      // a commit started while rst_n is in effect
+      write_compared(distinct_set(reset_set(), reset_set()));
+      core_reset(CORE_RESET_MIN);
+      while (!core_in_reset) @(posedge vif.clk);
+      control = axi_post_write(A_CONTROL, 32'h1);
+      axi_wait(control);
+      read_status(status);
+      if (!core_in_reset) note("the commit in rst_n was taken after the reset ended");
+      else if (status[0] !== 1'b1) note($sformatf("commit in rst_n: STATUS 0x%08h while in reset", status));
+      wait_reset_done();
+      after_reset_set("commit in rst_n");
+      axi_reset(AXI_RESET_MIN);
+      wait_reset_done();
+      check_active_reset("commit in rst_n, then axi_rst_n");
+      apply_set(full_set());
+
+      // axi_rst_n first, then rst_n once it has ended
+      commit_into_reset("axi_rst_n then rst_n", -1, 0);
+      wait_reset_done();
+      read_status(status);
+      if (status[0] !== 1'b0) fail($sformatf("axi_rst_n left a commit pending: STATUS 0x%08h", status));
+      core_reset(CORE_RESET_MIN);
+      wait_reset_done();
+      after_reset_set("axi_rst_n then rst_n");
+      apply_set(full_set());
+
+      // overlapping, either first
+      for (int stagger = -6; stagger <= 6; stagger += 3) begin
+        string what = $sformatf("both resets %0d cycles apart", stagger);
+        commit_into_reset(what, stagger < 0 ? -stagger : 0, stagger > 0 ? stagger : 0);
+        wait_reset_done();
+        after_reset_set(what);
+        apply_set(full_set());
+      end
+
+      // axi_rst_n inside a long rst_n, with the commit started in it
+      write_compared(distinct_set(reset_set(), reset_set()));
+      core_reset(CORE_RESET_MIN + 24);
+      while (!core_in_reset) @(posedge vif.clk);
+      control = axi_post_write(A_CONTROL, 32'h1);
+      axi_wait(control);
+      axi_reset(AXI_RESET_MIN);
+      wait_reset_done();
+      after_reset_set("axi_rst_n inside rst_n");
+      apply_set(full_set());
+      singles(1);
+      wait_jobs(4000, "after the resets");
+    endtask
+
+    // 17: both resets from a random start
+
+    task run_reset_start();
+      int gap;
+      longint a;
+      // rst_n is low at edges 1 to 16, so edge 17 first samples it high
+      core_pulse_left = CORE_RESET_MIN;
+      if (!$value$plusargs("gap=%d", gap)) gap = rnd(1, 12);
+      a = next_axi_edge(CORE_RESET_MIN + 1 + gap);
+      note($sformatf("axi_rst_n first sampled low at edge %0d", a));
+      until_axi_edge(a);
+      axi_pulse_left = AXI_RESET_MIN;
+      wait_reset_done();
+      after_reset_set("random start");
+      read_all(1'b0);
+      apply_set(full_set());
+      singles(1);
+      wait_jobs(4000, "after a random start");
+    endtask
+
     // one run, chosen by +test=NAME
 
     task main();
@@ -1830,9 +2363,15 @@ package cwe_tb_env;
         "reset_both": run_reset_both();
         "scan_seq": run_scan_seq();
         "commit": run_commit();
+        "reset_ports": run_reset_ports();
+        "scan_ports": run_scan_ports();
+        "scan_capture": run_scan_capture();
+        "reset_order": run_reset_order();
+        "reset_start": run_reset_start();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       cycles(20);
+      close_holds();
       if (open_jobs.num() > 0) fail($sformatf("%0d jobs still open at the end", open_jobs.num()));
       if (aw_alone > 0) note($sformatf("%0d write address or data transfers were taken alone", aw_alone));
       note($sformatf("%0d results taken, %0d jobs lost to resets, %0d cycles", results_taken, jobs_lost, cyc));
