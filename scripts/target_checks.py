@@ -18,8 +18,9 @@ ASPECT = 1.8
 ASPECT_TOLERANCE = 0.1
 CHANNEL = 12.0
 
-# repair_timing names the buffers of its hold pass hold<N>
-HOLD_NAME = re.compile(r"^hold\d+$")
+# The repairs name the buffers of their hold passes hold<N>, and the top's ECO
+# stage names its own eco_hold<N>.
+HOLD_NAME = re.compile(r"^(eco_)?hold\d+$")
 
 
 def parse_args():
