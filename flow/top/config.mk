@@ -43,8 +43,11 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# placement, with setup repair at the slow corner after detailed placement
+# placement, with the commit registers held beside the evaluator's clock gates in the global
+# placement, and setup repair at the slow corner after detailed placement
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 
 # Slew and load limits with a margin of a quarter and a fifth at each repair of the design, so
 # that the long nets stay under the libraries' 320 ps once routed. Run T10 left 106 pins over.

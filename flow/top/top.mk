@@ -62,7 +62,8 @@ $(eval $(call layout_step,TOP,2_4_floorplan_pdn,2_3_floorplan_tapcell.odb 2_1_fl
 $(eval $(call layout_step,TOP,3_1_place_gp_skip_io,2_floorplan.odb 2_floorplan.sdc,$(TOP_FLOW)/stitch.tcl \
 	$(TOP_ROOT)/flow/common/scan_stitch.tcl))
 $(eval $(call layout_step,TOP,3_2_place_iop,3_1_place_gp_skip_io.odb 2_floorplan.sdc,))
-$(eval $(call layout_step,TOP,3_3_place_gp,3_2_place_iop.odb 2_floorplan.sdc,))
+$(eval $(call layout_step,TOP,3_3_place_gp,3_2_place_iop.odb 2_floorplan.sdc,$(TOP_FLOW)/pre_global_place.tcl \
+	$(TOP_FLOW)/post_global_place.tcl))
 $(eval $(call layout_step,TOP,3_4_place_resized,3_3_place_gp.odb 2_floorplan.sdc,))
 $(eval $(call layout_step,TOP,3_5_place_dp,3_4_place_resized.odb 2_floorplan.sdc,$(TOP_FLOW)/post_place.tcl \
 	$(TOP_FLOW)/chains.tcl))
