@@ -134,13 +134,15 @@ signoff-steps:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed (logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
 	echo "signoff: every run and check passed or is open with its misses listed"
 
-# one whole run into sign-off's own folder, build/signoff/NAME
+# One whole run into sign-off's own folder, build/signoff/NAME. After a layout change that moves
+# the main figures, SIGNOFF_RUN_ARGS=--record renews them in the run table.
+SIGNOFF_RUN_ARGS ?=
 $(SIGNOFF_RUNS): signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "sign-off of $*, log in $(SIGNOFF_LOGS)/$*.log"
 	@$(call signoff_phase,$* start)
 	@start=$$(date +%s); \
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_RUN_JOBS) > $(SIGNOFF_LOGS)/$*.log 2>&1; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOGS)/$*.log 2>&1; \
 	status=$$?; echo $$status > $(SIGNOFF_LOGS)/$*.status; \
 	echo "sign-off of $* ended with exit $$status after $$(( ($$(date +%s) - start) / 60 )) min:"; \
 	tail -n 1 $(SIGNOFF_LOGS)/$*.log
