@@ -9,6 +9,11 @@
 # further from its leaf buffer than the tree's cluster reach goes to the nearest leaf of its own
 # branch (the same clock, gated or not), found by tracing each leaf back through its buffers.
 #
+# Leaf buffers: a leaf whose registers see a clock-pin slew over the limit at SS gets a stronger
+# buffer. In run T36 three leaves in the edge strips, where the global route was crowded, ran 82
+# to 131 um of wire over 36 to 47 um of registers, and their BUFx4 and BUFx8 drivers gave up to
+# 83.8 ps at SS and 69.3 ps at TT, against sign-off's 60 ps at TT.
+#
 # Port buffers: an input port whose path misses setup in the flow's own timing gets a stronger
 # first buffer (run T32: pred1_valid's BUFx2 drove 19.4 fF of wire at 96 ps, -4.5 ps at SS).
 
@@ -141,6 +146,19 @@ foreach iterm $sinks {
 }
 clock_pin_report [lmap move $moves {lindex $move 0}]
 
+# leaf buffers whose registers' clock pins are over the slew limit
+set leaf_limit [expr {double($::env(TOP_ECO_LEAF_SLEW))}]
+set strong {}
+foreach iterm $sinks {
+  set slew [expr {[get_property [sta_pin [iterm_name $iterm]] slew_max] * 1.0}]
+  if {$slew <= $leaf_limit} continue
+  set driver [[net_driver [$iterm getNet]] getInst]
+  if {[[$driver getMaster] getName] eq $::env(TOP_ECO_LEAF_BUFFER)} continue
+  if {![dict exists $strong [$driver getName]] || [lindex [dict get $strong [$driver getName]] 1] < $slew} {
+    dict set strong [$driver getName] [list [[$driver getMaster] getName] $slew [iterm_name $iterm]]
+  }
+}
+
 # port buffers on paths that miss setup
 set resized {}
 foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
@@ -182,8 +200,23 @@ dict for {name entry} $resized {
   utl::info FLW 989 [format "ECO prepare: %s (%s, port %s at %.1f ps) to %s" $name $ref $port $slack \
     $::env(TOP_ECO_PORT_BUFFER)]
 }
+dict for {name entry} $strong {
+  lassign $entry ref slew pin
+  set inst [$block findInst $name]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $::env(TOP_ECO_LEAF_BUFFER)
+  $inst setDoNotTouch $kept
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+  dict set resized $name $entry
+  utl::info FLW 993 [format "ECO prepare: leaf %s (%s, %.1f ps on %s) to %s" $name $ref $slew $pin \
+    $::env(TOP_ECO_LEAF_BUFFER)]
+}
 utl::info FLW 990 "ECO prepare: $far register clock pins beyond $reach um of their leaf, [llength $moves] moved;\
-  [dict size $resized] port buffers sized up"
+  [expr {[dict size $resized] - [dict size $strong]}] port buffers and [dict size $strong] leaf buffers sized up"
 
 # resized cells placed around the others, which stay where they are
 foreach inst [$block getInsts] {

@@ -137,7 +137,8 @@ $(eval $(call layout_step,TOP,5_3_fillcell,5_2_route.odb 5_1_grt.sdc,$(TOP_BACKE
 # leaf buffer beyond the tree's cluster diameter (-sink_clustering_max_diameter in backend.mk).
 TOP_EXTRACTOR ?= $(shell command -v openroad)
 TOP_ECO_SETTINGS = TOP_ECO_HOLD_MARGIN=3 TOP_ECO_PORT_HOLD_MARGIN=25 TOP_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
-	TOP_ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L TOP_ECO_PORT_BUFFER=BUFx6f_ASAP7_75t_SL TOP_ECO_LEAF_REACH=50
+	TOP_ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L TOP_ECO_PORT_BUFFER=BUFx6f_ASAP7_75t_SL TOP_ECO_LEAF_REACH=50 \
+	TOP_ECO_LEAF_SLEW=60 TOP_ECO_LEAF_BUFFER=BUFx12f_ASAP7_75t_L
 TOP_ECO_FILES = ECO_DEF=$(TOP_RESULTS)/5_route.odb.def ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
 	ECO_HOLD_LIST=$(TOP_RESULTS)/5_4_eco_fast.txt ECO_SLEW_LIST=$(TOP_RESULTS)/5_4_eco_slow.txt
 $(eval $(call layout_stamp,TOP,5_4_eco,5_3_fillcell.odb 5_1_grt.sdc,$(TOP_BACKEND) $(TOP_FLOW)/eco.tcl \
