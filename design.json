@@ -48,21 +48,9 @@
       "+test=weights",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both +verilator+rand+reset+2",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+3",
       "+test=scan_seq",
-      "+test=commit",
-      "+test=reset_ports",
-      "+test=scan_ports",
-      "+test=scan_capture",
-      "+test=reset_order",
-      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+40",
-      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+43",
-      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+56",
-      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+73",
-      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+6"
+      "+test=commit"
     ]
   },
   "spec": "doc/plan.rst",

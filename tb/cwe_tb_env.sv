@@ -2358,16 +2358,22 @@ package cwe_tb_env;
         "backpressure": run_backpressure();
         "axi": run_axi();
         "weights": run_weights();
-        "reset_core": run_reset_core();
+        "reset_core": begin
+          run_reset_core();
+          run_reset_order();
+        end
         "reset_axi": run_reset_axi();
-        "reset_both": run_reset_both();
-        "scan_seq": run_scan_seq();
+        "reset_both": begin
+          run_reset_start();
+          run_reset_both();
+          run_reset_ports();
+        end
+        "scan_seq": begin
+          run_scan_seq();
+          run_scan_ports();
+          run_scan_capture();
+        end
         "commit": run_commit();
-        "reset_ports": run_reset_ports();
-        "scan_ports": run_scan_ports();
-        "scan_capture": run_scan_capture();
-        "reset_order": run_reset_order();
-        "reset_start": run_reset_start();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       cycles(20);
