@@ -7,9 +7,12 @@ is at the fast corner. Before the clock tree the clocks are ideal. Cells
 count every placed instance, taps and port buffers included. Area is cell
 area in um2, SRAMs excluded.
 
-RTL freeze: the RTL of both levels is frozen at commit d9b6e0a, the last
-change to ``rtl/``, which runs R3, T9 and T10 were made on. A later RTL
-change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL of both levels was frozen at commit d9b6e0a, which runs
+R3, T9 and T10 were made on. A later RTL change needs a reason from a
+report, a review or a failing test. The top's RTL changed again at commit
+179deec, for four faults at its ports and in its reset and scan sequencing
+that failing testbench runs showed (the record Ports in reset and in
+shift); runs from T35 on are made on it.
 
 .. list-table::
    :header-rows: 1
@@ -1082,3 +1085,99 @@ change needs a reason from a report, a review or a failing test.
      - 58,285
      - 9,297
      - :doc:`release_1_1`
+   * - T35
+     - 179deec
+     - top
+     - the mended RTL laid out (slice of run S6 rebuilt bit for bit): routed, ECO, GDS; the flow's final timing fails at SS on commit_pending into the evaluator's clock gates (FLW-0941)
+     - -90.0 (flow)
+     - -18,622
+     - +6.3 (SS), flow
+     - n/a
+     - 0
+     - 59,177
+     - 8,813
+     - :doc:`ports_in_reset`
+   * - R11
+     - 6f22722
+     - top
+     - release 1.1 rebuilt for comparison as far as the routed repair, stopped: commit_pending at x = 92 um, -57.8 ps on the routed tree
+     - -57.8 (routed tree)
+     - -169
+     - -8.6 (SS, routed tree)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`ports_in_reset`
+   * - T36
+     - 41ef5ba
+     - top
+     - commit registers held beside the evaluator's clock gates in the global placement: routed, ECO, GDS; setup met, final timing fails at TT on 7 register clock pins (69.3 ps, FLW-0942)
+     - +7.2 (flow)
+     - 0
+     - +3.1 (FF, func), flow
+     - n/a
+     - 0
+     - 59,448
+     - 9,218
+     - :doc:`ports_in_reset`
+   * - T37
+     - adb4388 (flow), on T36's routed database
+     - top
+     - first ECO round sizes up three leaf buffers; the flow's final timing passes at every corner (clock-pin slew at TT 40.5 ps); layout of record
+     - +7.2 (flow)
+     - 0
+     - +3.1 (FF, func), +4.1 (FF, shift), flow
+     - n/a
+     - 0
+     - 59,448
+     - 9,218
+     - :doc:`ports_in_reset`
+   * - Y5
+     - adb4388 (layouts of S6 and T37)
+     - top
+     - sign-off --only clocks,slack,electrical on cwe_top: all PASS, port skew at most 41.0 ps, clock-pin slew at TT 39.1 ps
+     - +13.5 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - n/a
+     - n/a
+     - 59,448
+     - 9,218
+     - :doc:`ports_in_reset`
+   * - W3
+     - adb4388 (layouts of S6 and T37)
+     - both
+     - make signoff SIGNOFF_RUN_ARGS=--record: cwe_slice and cwe_slice-shift SIGNOFF PASS, own checks all pass; the top pair failed the design check on the bench's 24 runs (at most 12) and was stopped
+     - +40.6 (slice, sign-off)
+     - 0
+     - +5.9 (slice, FF)
+     - n/a
+     - 0
+     - 20,142 (slice)
+     - 3,126 (slice)
+     - :doc:`ports_in_reset`
+   * - W4
+     - 2ab1ed6 (layouts of S6 and T37)
+     - top
+     - the top pair of make signoff with --record, bench in twelve runs: cwe_top and cwe_top-shift SIGNOFF PASS (124 min)
+     - +13.5 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - n/a
+     - 0
+     - 59,448
+     - 9,218
+     - :doc:`ports_in_reset`
+   * - C11
+     - 2ab1ed6
+     - both
+     - CI in a fresh clone with an empty HOME: passed (39 min 39 s, beside W4)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`ports_in_reset`

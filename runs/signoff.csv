@@ -43,37 +43,37 @@ cwe_top,bench_lanes,8
 cwe_top,bench_pair_cycles,273
 cwe_top,bench_shift_from_ns,689
 cwe_top,bench_shift_to_ns,1089
-cwe_top,cell_area_um2,9297.67
+cwe_top,cell_area_um2,9218.85
 cwe_top,core_area_um2,98886.2
 cwe_top,die_area_um2,99724.9
-cwe_top,excepted_endpoints,18052
-cwe_top,exceptions,11
-cwe_top,hold_slack_ns,0.003422
+cwe_top,excepted_endpoints,18036
+cwe_top,exceptions,12
+cwe_top,hold_slack_ns,0.003505
 cwe_top,multicycles,7
 cwe_top,pair_cycles_over_plan,-19
 cwe_top,period_ns,1
-cwe_top,power_mw,117.602
-cwe_top,setup_slack_ns,0.021357
-cwe_top,synth_cells,30437
-cwe_top,timed_endpoints,43261
-cwe_top,wire_length_um,1.53579e+06
+cwe_top,power_mw,117.918
+cwe_top,setup_slack_ns,0.013521
+cwe_top,synth_cells,30449
+cwe_top,timed_endpoints,43277
+cwe_top,wire_length_um,1.53139e+06
 cwe_top-shift,bench_busy_from_ns,257
 cwe_top-shift,bench_busy_to_ns,3142
 cwe_top-shift,bench_lanes,8
 cwe_top-shift,bench_pair_cycles,273
 cwe_top-shift,bench_shift_from_ns,689
 cwe_top-shift,bench_shift_to_ns,1089
-cwe_top-shift,cell_area_um2,9297.67
+cwe_top-shift,cell_area_um2,9218.85
 cwe_top-shift,core_area_um2,98886.2
 cwe_top-shift,die_area_um2,99724.9
-cwe_top-shift,excepted_endpoints,18052
-cwe_top-shift,exceptions,11
-cwe_top-shift,hold_slack_ns,0.003422
+cwe_top-shift,excepted_endpoints,18036
+cwe_top-shift,exceptions,12
+cwe_top-shift,hold_slack_ns,0.003505
 cwe_top-shift,multicycles,7
 cwe_top-shift,pair_cycles_over_plan,-19
 cwe_top-shift,period_ns,1
-cwe_top-shift,power_mw,74.617
-cwe_top-shift,setup_slack_ns,0.021357
-cwe_top-shift,synth_cells,30437
-cwe_top-shift,timed_endpoints,43261
-cwe_top-shift,wire_length_um,1.53579e+06
+cwe_top-shift,power_mw,74.9754
+cwe_top-shift,setup_slack_ns,0.013521
+cwe_top-shift,synth_cells,30449
+cwe_top-shift,timed_endpoints,43277
+cwe_top-shift,wire_length_um,1.53139e+06
