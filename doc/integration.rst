@@ -17,7 +17,7 @@ clocks must reach the block with matched insertion delay.
 =============  ====================  ==========================================
 reset          minimum length        clears
 =============  ====================  ==========================================
-``rst_n``      16 ``clk`` cycles     slices, evaluator, merge, active set
+``rst_n``      16 ``clk`` cycles     slices, evaluator, merge, active set, pending commit
 ``axi_rst_n``  8 ``axi_clk`` cycles  AXI4-Lite port, shadow set, pending commit
 =============  ====================  ==========================================
 
@@ -28,23 +28,28 @@ port budget below counts from, is:
 =========================  =========  =========  =========
 clock, from the port       SS         TT         FF
 =========================  =========  =========  =========
-``clk`` to the top         470.1 ps   344.8 ps   275.1 ps
-``axi_clk`` to the top     462.6 ps   344.0 ps   276.9 ps
+``clk`` to the top         575.2 ps   418.3 ps   330.6 ps
+``axi_clk`` to the top     559.4 ps   409.9 ps   324.6 ps
 ``clk`` pin of a slice     233.9 ps   173.9 ps   139.8 ps
 =========================  =========  =========  =========
 
-These are sign-off's readings of the release layouts (run V4, the record
-Release 1.1), each the mean over the clock's port registers as sign-off's
-port-skew check reads it. Inside the top each slice's clock pin is delayed
-so that the slice's registers meet the top's mean (the specification,
-section Clock latency). In shift the AXI-domain registers come later, 612.5 ps at SS and
-385.1 ps at FF (see Scan).
+These are sign-off's readings of the current layouts (runs W3 and W4, the
+record Ports in reset and in shift), each the mean over the clock's port
+registers as sign-off's port-skew check reads it. Release 1.1's top read
+470.1 ps at SS for ``clk``. Inside the top each slice's clock pin is
+delayed so that the slice's registers meet the top's mean (the
+specification, section Clock latency). In shift the AXI-domain registers
+come later, 650.6 ps at SS and 396.8 ps at FF (see Scan).
 
 Both resets are synchronous and active low, and either can be asserted
 alone. Each acts at the ports two cycles of its own clock after it is first
-sampled low and ends two cycles after it is first sampled high. ``rst_n``
-also returns the scan sequencer to functional mode. A port in reset takes
-no transfer, and a pair cut by ``rst_n`` must be sent again from beat 0.
+sampled low and ends two cycles after it is first sampled high, also in
+shift and in the sequencer's dead times. ``rst_n`` also returns the scan
+sequencer to functional mode. A port in reset takes no transfer, and a pair
+cut by ``rst_n`` must be sent again from beat 0. The two resets may come in
+any order at power-up and after a scan test, and both are needed there.
+A commit still pending when ``rst_n`` ends is cancelled, so software that
+resets the core alone commits its set again.
 
 Encoder and loop filter
 -----------------------
@@ -103,7 +108,8 @@ Hand-off views
 ``make handoff`` collects the views of both levels from the finished
 layouts into ``build/handoff/cwe_slice`` and ``build/handoff/cwe_top``,
 with ``MANIFEST.rst`` and ``SHA256SUMS`` beside them. Release 1.1's set
-(36 files) was written from run V4 at commit 6f22722. The manifest names
+(36 files) was written from run V4 at commit 6f22722, and has not been
+written again from the current layouts. The manifest names
 every file with its source, size and checksum, the run (``HANDOFF_RUN``,
 ``unnamed`` when not set) and the commit, and marks the files whose
 figures rest on the SRAM's typical view.
@@ -191,7 +197,12 @@ shift, and the block sequences its own clocks:
 2. After ``scan_en`` falls, shift goes on until group 3 has pulsed, and the
    clocks stop for another four cycles.
 3. Capture runs on the functional clocks (``clk``, and ``axi_clk`` for the
-   AXI-domain flops) until ``scan_en`` rises again.
+   AXI-domain flops) until ``scan_en`` rises again. If it rises inside the
+   dead time, the next shift starts at the capture edge, so every pattern
+   keeps its capture.
+
+The functional ports are held low from the second ``clk`` edge after
+``scan_en`` is first sampled high until the dead time after shift is over.
 
 ``scan_in[c]`` is sampled at the group clock of the first flop of chain c,
 and ``scan_out[c]`` changes after the group clock of its last flop.
@@ -207,8 +218,8 @@ their loaded values, which unload as loaded.
 The chains of the top that hold both clock domains start with their
 AXI-domain flops and end on a core flop. In shift the AXI-domain flops are
 clocked after the core registers, behind the clock mux and their own gate:
-their mean comes 142.4 ps (SS), 120.9 ps (TT) and 110.0 ps (FF) after the
-mean of group clock 0's registers (sign-off, run V4), and this order keeps
+their mean comes 75.3 ps (SS), 68.5 ps (TT) and 66.1 ps (FF) after the
+mean of group clock 0's registers (sign-off, run W4), and this order keeps
 every link from a flop to a later clock. No chain passes from one group to
 another.
 
@@ -221,19 +232,19 @@ workload, which is 2.4% at the workload, split as 1.9% for the top and
 back and half of the ``recon`` bits toggling every cycle, and the shift
 workload has every chain shifting random fill. The figures assume bumps on
 one 50 um grid over the whole outline, VDD and VSS in a checkerboard.
-The release layouts measure as follows (run V4, sign-off's figures; the
-top's count each slice at the power of its own run of the same workload,
-11.47 mW functional and 5.23 mW in shift, for 117.6 mW and 74.6 mW in
-all):
+The current layouts measure as follows (runs W3 and W4, sign-off's
+figures; the top's count each slice at the power of its own run of the
+same workload, 11.47 mW functional and 5.23 mW in shift, for 117.9 mW and
+75.0 mW in all):
 
 ==================  ==========  ==========  ==========  ==========
 workload            slice VDD   slice VSS   top VDD     top VSS
 ==================  ==========  ==========  ==========  ==========
-functional          0.345%      0.377%      1.077%      1.098%
-shift               0.130%      0.098%      0.924%      0.996%
+functional          0.345%      0.377%      1.073%      1.261%
+shift               0.130%      0.098%      0.851%      1.047%
 ==================  ==========  ==========  ==========  ==========
 
-The worst sum at 1.25 times is (0.377 + 1.098) x 1.25 = 1.84% on VSS in
+The worst sum at 1.25 times is (0.377 + 1.261) x 1.25 = 2.05% on VSS in
 functional mode, against 3%. The record Static IR drop, both workloads and both levels, gives the earlier
 layouts' figures and the bump pattern.
 
@@ -245,21 +256,17 @@ typical timing and power view.
 Open items that affect integration
 ----------------------------------
 
-Release 1.1 is signed off at both levels in both modes, with nothing
-pending. These items stay listed and bear on the chip:
+The current layouts are signed off at both levels in both modes, with
+nothing pending (runs W3 and W4). These items stay listed and bear on the
+chip:
 
-- Port skew of ``clk`` is at most 33.8 ps of the 50 ps limit (29.2, 32.7
-  and 33.8 ps at SS, TT and FF, run V4), and rests on the top's placement:
+- Port skew of ``clk`` is at most 41.0 ps of the 50 ps limit (41.0, 32.7
+  and 27.2 ps at SS, TT and FF, run W4), and rests on the top's placement:
   the fix for a clock-branch detour through the edge strips is not in the
   flow. A later layout of the top must be judged for it again.
-- ``recon_out`` meets its 450 ps budget by +34.4 ps in sign-off and
-  +7.7 ps in the project's flat timing with the eight slices (run V4). The
-  margin rests on where the placer put the second recon stage; no
-  constraint holds it. A neighbour that takes the whole 450 ps relies on
-  that placement.
 - The top's prediction pin spans reach half a channel past the slice
   edges, while each port's pins end inside its slice's column (``pred0/1``
-  over 13.8 to 99.7 um, run V4). The port order stays as in section Port
+  over 13.8 to 99.7 um, run W3). The port order stays as in section Port
   budgets.
 - The AXI-domain flops capture in a scan test only when ``axi_clk`` rises
   at the single open capture edge, one ``clk`` edge in two (section Scan).

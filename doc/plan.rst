@@ -348,13 +348,16 @@ the top's ``clk`` registers at 509.7 ps (SS), 373.6 ps (TT) and 298.6 ps
 (FF) from the port, and a slice's registers at 220.0, 165.3 and 134.1 ps
 from its clock pin (run V1, the record Release 1.0). On release 1.1's,
 which are runs S6 and T34, it puts them at 470.1, 344.8 and 275.1 ps, and
-at 233.9, 173.9 and 139.8 ps (run V4, the record Release 1.1).
+at 233.9, 173.9 and 139.8 ps (run V4, the record Release 1.1). On the
+current layouts, runs S6 and T37, the top's come at 575.2, 418.3 and
+330.6 ps and a slice's as on release 1.1 (runs W3 and W4, the record Ports
+in reset and in shift).
 
 A slice clocked late takes that time from the links out of the slice and
 gives it to the prediction inputs and the links into it, and it asks the
 same of hold the other way. The hold repair pads the inputs that the
-alignment takes below the margin. On release 1.1's layout, setup and
-hold on the links meet in sign-off (run V4).
+alignment takes below the margin. On the current layout, setup and hold
+on the links meet in sign-off (run W4).
 
 Interface budgets
 ~~~~~~~~~~~~~~~~~
@@ -497,7 +500,8 @@ Regions of 40 um at the two ends of the spine (run T13) missed setup by
 regions (run T14). With the stages where the placer put them,
 ``recon_out`` still missed its 450 ps budget in run T10 (the record Top
 sign-off), and sign-off reads it met on release 1.0's layout (run T27)
-and on release 1.1's, by +34.4 ps at SS (run V4).
+and on release 1.1's, by +34.4 ps at SS (run V4), and it meets it on the
+current layout (run W4).
 
 .. figure:: cwe_slice_routed.png
    :width: 400
@@ -510,7 +514,7 @@ and on release 1.1's, by +34.4 ps at SS (run V4).
 .. figure:: cwe_top_routed.png
    :width: 700
 
-   The routed top of run T34, wires on M1 to M5 only (grey M1, blue M2, green M3,
+   The routed top of run T37, wires on M1 to M5 only (grey M1, blue M2, green M3,
    orange M4, pink M5); M6 and above, the vias and the supply grid are
    hidden, so the slices show as named outlines (``make picture-top-routed``).
 
