@@ -228,3 +228,6 @@ What failed or went unchecked
   (92.4, 3.0) um and reached -57.8 ps on the routed tree.
 - No release run, no release bars and no hand-off were made for these
   layouts.
+- The specification, which sign-off reads through the design file, gained
+  the current clock latencies and captions after run W4 (commit 761fcee);
+  W4 read it as it stood at commit 2ab1ed6.
