@@ -12,7 +12,10 @@ Clocks and resets
 ``clk`` divided by two from the same source, with its rising edges on every
 other rising edge of ``clk``. The commit handshake and ``STATUS`` cross
 between the two as ordinary timed paths with no synchronizer, so both
-clocks must reach the block with matched insertion delay.
+clocks must reach the block with matched insertion delay. The block is
+timed with ``clk`` and ``axi_clk`` in phase at their pins, so any mismatch
+between the two must fit within the 30 ps setup and 8 ps hold
+uncertainty.
 
 =============  ====================  ==========================================
 reset          minimum length        clears
@@ -60,7 +63,10 @@ A group of 16 puts two consecutive quadrants on every slice, and smaller
 groups one on each of their slices. The encoder must keep to three rules:
 
 - Every quadrant of a group is sent before any later pair to any slice of
-  the group.
+  the group. The order is that in which pairs are issued to the ports.
+  Each port then sends its pairs in that order and on its own, so a later
+  pair may load on one port before an earlier quadrant has started on
+  another.
 - The quadrants of a group carry the same ``quads`` and ``ctx``.
 - No two open pairs or groups share an ``id``. A pair or group is open from
   its first beat until its result has been taken.

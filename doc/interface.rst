@@ -113,7 +113,9 @@ and ``s_axi_*`` 1.1 ns on ``axi_clk``, each for input and output. The
 ``rst_n``, ``axi_rst_n`` and ``scan_en`` are registered at once and are
 given 500 ps outside. ``clk`` and ``axi_clk`` are timed as one synchronous
 pair, so the chip must deliver them from one source with matched insertion
-delay.
+delay. The block is timed with ``clk`` and ``axi_clk`` in phase at their
+pins, so any mismatch between the two must fit within the 30 ps setup and
+8 ps hold uncertainty.
 
 The AXI4-Lite port has ``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_awaddr[11:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
@@ -256,7 +258,8 @@ response is OKAY except where this table gives SLVERR.
      - active set
      - RO
      - as above
-     - the active copy of the register at ``offset`` (0x010 to 0x17C)
+     - the active copy of the register at ``offset`` (0x010 to 0x01C or
+       0x100 to 0x17C)
 
 The registers from 0x010 to 0x17C are the shadow set. Software writes them
 in any order and then writes ``CONTROL``. The commit waits until the
@@ -283,10 +286,12 @@ Other behaviour of the port:
   response has been accepted.
 - While a commit is pending, no write is taken (``awready`` and ``wready``
   stay low) and reads go on. A commit takes at most 12 ``clk`` cycles,
-  counted from the cycle in which the ``CONTROL`` write is taken, plus the
-  time for any request already in the evaluator.
+  counted from the cycle in which the ``CONTROL`` write is taken until the
+  next write can be taken, plus the time for any request already in the
+  evaluator.
 - A read and a write to the same address taken in the same cycle: the read
-  returns the value before the write.
+  returns the value before the write. A read taken in a later cycle than a
+  write to the same register returns the written value.
 - ``STATUS`` bit 0 reads 1 from the cycle after the ``CONTROL`` write is
   taken until the copy has been made.
 
@@ -365,7 +370,9 @@ those inputs are timed to every register and gate that they reach.
 Other rules of the slice:
 
 - With no bank free, the slice still takes up to two beats of the next pair
-  into its skid buffer, then holds ``pred_ready`` low.
+  into its skid buffer, then holds ``pred_ready`` low. ``pred_ready`` is
+  low only within the first three beats of a pair: for one cycle as the
+  load bank turns, and while no bank is free.
 - Pass two starts only when the slice's cost register is empty or being
   taken. While ``cost_ready`` stays low, the slice keeps its weight and both
   banks, and stops after its next pass one.
@@ -436,10 +443,10 @@ pass one over both banks into one set of sums and pass two over both. The
 sums and cost of the two quadrants carry the ``id``, ``ctx`` and ``quads``
 of the first. Pass one starts as soon as the first quadrant has loaded and
 waits at the bank boundary for the second, so back-to-back groups of 16
-take about 540 cycles for each slice's two quadrants, and the 292-cycle
-figure applies to single pairs. The 540 cycles are an estimate from the
-specification's cycle budget (section Cycle budget) with 256 reads in
-each pass and one weight round trip.
+take at most 584 cycles (2 x 292) for each slice's two quadrants, and the
+292-cycle figure applies to single pairs. The specification's cycle
+budget (section Cycle budget), with 256 reads in each pass and one weight
+round trip, puts them at about 540 cycles.
 
 The evaluator pools the sums of a group by ``id``, counting quadrants (two
 for a request with ``two`` set), and evaluates once it has 2^``quads`` of
@@ -449,7 +456,10 @@ The result merge pools the costs the same way and sends one result.
 The encoder must keep to these rules:
 
 - Every quadrant of a group is issued before any later pair to any slice
-  of the group.
+  of the group. The order is that in which pairs are issued to the ports.
+  Each port then sends its pairs in that order and on its own, so a later
+  pair may load on one port before an earlier quadrant has started on
+  another.
 - The quadrants of one group carry the same ``quads`` and ``ctx``.
 - No two open groups or pairs share an ``id``. A pair or group is open
   from its first beat until its result has been taken.
