@@ -270,6 +270,12 @@ chip:
   and 27.2 ps at SS, TT and FF, run W4), and rests on the top's placement:
   the fix for a clock-branch detour through the edge strips is not in the
   flow. A later layout of the top must be judged for it again.
+- ``recon_out`` meets its 450 ps budget in sign-off (run W4), and the
+  project's flat timing with the eight slices, whose worst setup is +7.2 ps
+  in the evaluator, does not list it among its worst paths (run W3). The
+  margin rests on where the placer put the second recon stage; no
+  constraint holds it. A neighbour that takes the whole 450 ps relies on
+  that placement.
 - The top's prediction pin spans reach half a channel past the slice
   edges, while each port's pins end inside its slice's column (``pred0/1``
   over 13.8 to 99.7 um, run W3). The port order stays as in section Port
