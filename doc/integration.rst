@@ -47,8 +47,10 @@ come later, 650.6 ps at SS and 396.8 ps at FF (see Scan).
 Both resets are synchronous and active low, and either can be asserted
 alone. Each acts at the ports two cycles of its own clock after it is first
 sampled low and ends two cycles after it is first sampled high, also in
-shift and in the sequencer's dead times. ``rst_n`` also returns the scan
-sequencer to functional mode. A port in reset takes no transfer, and a pair
+shift and in the sequencer's dead times. At power-up ``axi_rst_n`` may
+take up to 16 ``clk`` cycles to reach the AXI4-Lite port (interface,
+section Resets). ``rst_n`` also returns the scan sequencer to functional
+mode. A port in reset takes no transfer, and a pair
 cut by ``rst_n`` must be sent again from beat 0. The two resets may come in
 any order at power-up and after a scan test, and both are needed there.
 A commit still pending when ``rst_n`` ends is cancelled, so software that

@@ -498,9 +498,10 @@ Both resets are synchronous and active low, and are registered in the top
 through two stages before they reach any other logic. A reset therefore
 takes effect at the ports two cycles of its own clock after it is first
 sampled low, and ends two cycles after it is first sampled high. This
-holds whatever the scan sequencer is doing, also while it has the clocks
-stopped in shift or in a dead time, because the port holds have reset
-stages of their own that keep running there.
+holds also in shift and in the sequencer's dead times, because the
+prediction and result ports' holds have reset stages of their own on the
+raw ``clk``, and the AXI4-Lite port is already held for scan whenever its
+clock is stopped. At power-up the AXI4-Lite port may take longer (below).
 
 .. list-table::
    :header-rows: 1
