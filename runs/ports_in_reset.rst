@@ -226,6 +226,17 @@ What failed or went unchecked
 - Release 1.1's layout was rebuilt for comparison as far as the routed
   repair (run R11, stopped there): it placed ``commit_pending`` at
   (92.4, 3.0) um and reached -57.8 ps on the routed tree.
+- The placement hook keeps 4 um at the end of a row for the three commit
+  registers, which are 4.05 um wide together; a gate mean within that
+  distance of a row's end would leave the last one past it. It did not
+  arise in T36's placement: their left edges stand at 158.1, 159.4 and
+  160.8 um (the hook's lines in that placement's log).
+- The header comment of the test clocks' RTL says the port holds open the
+  ports only while the logic behind them is clocked at the next edge,
+  whatever the sequencer is doing. Before the first ``axi_rst_n`` at
+  power-up that is not true of the AXI4-Lite port; the interface, section
+  Resets, gives its 16-cycle bound. The comment was not changed after runs
+  W3 and W4.
 - No release run, no release bars and no hand-off were made for these
   layouts.
 - The specification, which sign-off reads through the design file, gained
